@@ -1,0 +1,152 @@
+==================
+Plan design review
+==================
+
+The plan was reviewed before any design work by working concrete cases through it in three
+areas: ordinary operation (O), limits, errors and mode changes (L), and budgets (B). Smaller
+points found on the way are listed as M. The fixed plan was then checked once more against start
+ordering, the lane's outputs and the power feed (R). Every case in the table held against the
+plan, and the plan was fixed for each. The specification states the rules that resulted.
+
+Top testbench runs are written ``top +test=NAME`` and lane testbench runs ``lane +test=NAME``.
+``make xcheck`` is the four-state reset simulation and ``make check-floorplan`` the floorplan
+check. Sign-off and placed reports are kept in runs/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - O1
+     - The combine took the three roots from a bank's read data over three cycles. At width 4
+       the two reads and their holds filled every phase and left no cycle for the write, and at
+       width 3 a write in a hold cycle corrupted the beat.
+     - serious
+     - The eight read words are registered (480 bits) the cycle after each read, and writes take
+       the other phases.
+     - ``lane +test=bankx`` with the bank model driving X outside the cycle after a read, and an
+       assertion of one access a cycle. ``lane +test=workload``.
+   * - O2
+     - Segment 7 of offset t is written in the slot that reads t, so a read at the start of the
+       slot returned segment 7 of offset t - 128.
+     - minor
+     - Both reads come after that write in the bank schedule.
+     - Schedule assertion in ``lane +test=bankx``. ``top +test=workload`` compares every offset
+       with the model.
+   * - O3
+     - The write address numbered an offset by the window's last sample and the result count by
+       its first, so every reported offset was 15 away from the model's.
+     - minor
+     - An offset is numbered by its first sample everywhere.
+     - ``top +test=workload`` with PSS at known offsets, checking each offset exactly.
+   * - L1
+     - Reset held the clock gate enables low, so gated registers got no edge and kept their
+       power-up state. A peak list starting at all ones rejected every candidate.
+     - serious
+     - Every gate enable includes its domain's reset, and the minimum reset length counts the
+       gate's latch cycle.
+     - ``make xcheck``. ``top +test=resets`` from random and all-ones starts.
+   * - L2
+     - The configuration crossing relied on toggle parity. After two writes a ``clk`` reset alone
+       left the ``clk`` copy at its reset value while the ring read back the written one.
+     - serious
+     - Each reset is synchronized into the other domain, the handshake runs again after any
+       reset, and the start waits until the copies agree.
+     - ``top +test=resets`` and ``lane +test=resets``, each domain alone and both, at the minimum
+       length, in mid-search and in each cycle of a transfer, then a ring read-back and a search.
+   * - L3
+     - The status crossing had no acknowledge. Two updates less than one ``ring_clk`` period apart
+       cancelled, and done could be lost.
+     - serious
+     - Request and acknowledge handshake, with each flag held until acknowledged.
+     - ``top +test=short``, in which drain and done are set a few cycles apart and both are read
+       back.
+   * - L4
+     - Configuration writes in mid-search reached the lanes over about 20 slots, so one offset
+       mixed settings.
+     - serious
+     - The ``clk`` side keeps a pending copy that becomes active on ``smp_first``, and node 0 takes
+       the search length at the start.
+     - ``top +test=midsearch``, which writes every lane during a search and checks this search and
+       the next.
+   * - L5
+     - A START during a drain held by ``c_ready`` lost the unsent entries or shifted the list being
+       sent. Empty entries with metric 0 kept out candidates of metric 0.
+     - serious
+     - A START is refused and ``s_ready`` held low until the last entry is sent. Every entry has a
+       valid bit.
+     - ``top +test=stalls`` with a long ``c_ready`` stall and a START during it. ``top
+       +test=short`` with fewer than 16 offsets.
+   * - B1
+     - A column of four banks (86.4 um) did not fit the 85.3 um height of a 1.5:1 outline at 54%.
+     - serious
+     - The lane core is exactly 320 rows tall with the columns flush at both ends, and its width
+       follows from the utilization.
+     - ``make check-floorplan``. Placed reports in runs/.
+   * - B2
+     - About 200 mW over 0.124 mm² gives about 2.7% drop at the top when each bump is one source
+       point, against a 2% share.
+     - serious
+     - Shares of 0.5% in the lane and 2.5% at the top, bumps at most 50 um apart on each rail,
+       each fed as points along the M9 straps under its pad.
+     - IR-drop checks of both levels in sign-off, in runs/.
+   * - B3
+     - The banks' 50 ps hold at every corner needs 1,200 to 2,900 buffers a lane and adds up to
+       175 ps to the write path, none of it budgeted.
+     - minor
+     - The padding is counted in the estimates, the banks' clock arrival is planned to reduce
+       it, and the write data is registered beside each column apart from the saturation.
+     - Lane cell count by type and hold and setup on the bank inputs, placed and routed, in runs/.
+   * - M1
+     - With ``scan_en`` held at 1 in the flow's constraints, a clock gate passes no edge in the
+       timer, so its registers got no hold repair.
+     - minor
+     - The flow leaves ``scan_en`` free, and the sign-off modes set it by case analysis.
+     - Sign-off timing in ``func`` and ``shift``. The scan shift simulation through every chain.
+   * - M2
+     - Cycles per offset taken as a whole search over N counts the fill and the drain.
+     - minor
+     - The figure is the steady-state interval between offsets on every lane's result port.
+     - ``top +test=workload`` prints ``FIGURE cycles_per_offset``.
+   * - M3
+     - The value 3 of ``part_shift`` had no defined effect.
+     - minor
+     - It acts as 2.
+     - ``top +test=saturate`` on the changed design, with 2 and 3 giving equal results.
+       ``top +test=ring`` reads the field back.
+   * - M4
+     - The spine never drives a lane outside its rules, so the top testbench cannot reach an
+       overrun.
+     - minor
+     - The lane has its own testbench.
+     - ``lane +test=overrun``.
+   * - R1
+     - Writes to lanes 0 to 3 followed at once by a START. Node 0 is first on the ring and
+       started the search while the write to lane 3 still had more than 160 ns to travel, so lane
+       3 searched with the old ``part_shift`` and carrier 0 summed metrics of different scale.
+     - serious
+     - The search is launched only when the START frame has come back round the ring and every
+       lane's ``cfg_ready`` is high.
+     - ``top +test=midsearch`` and ``top +test=ring``, which send configuration writes and a START
+       back to back and check every lane's configuration at its ``smp_first``.
+   * - R2
+     - After a ``clk`` reset alone each lane repeats its own handshake and can finish a
+       ``ring_clk`` period after node 0. A waiting beat brought ``smp_first`` to that lane first,
+       and the lane searched with its reset value.
+     - serious
+     - A registered lane output, ``cfg_ready``, reports that the lane's copy equals its ring
+       register, and the start waits for all eight.
+     - ``top +test=resets`` with every lane holding a non-reset CONFIG and a START sent as soon as
+       the reset ends, and a read of LANE_READY.
+   * - R3
+     - The lane's IR-drop run took its M6 pins as ideal sources, and the top's run stopped at its
+       M7 stubs, so the drop along M6 between stubs (3.6 mV at a 40 um spacing) was in neither.
+     - serious
+     - The stub positions are fixed in the specification. The top builds its stubs there and the
+       lane's run is fed only there.
+     - Not built yet. The lane's IR-drop run with sources at the stub positions, and
+       ``make check-floorplan`` on the top's stubs.

@@ -1,0 +1,797 @@
+=========================
+Potenza-PSS specification
+=========================
+
+Potenza-PSS is the PSS searcher of a 5G NR handset modem. Its eight lanes correlate replayed
+antenna samples against the three NR PSS roots under 16 frequency hypotheses each, and its spine
+sums the four antennas of each of the two carriers and keeps the 16 strongest timing offsets of
+each carrier. It is built in ASAP7 for a 1.125 GHz clock as one hardened lane partition
+(``pss_lane``), placed eight times, and a top level (``pss_top``) whose own logic is the spine.
+Lane k serves carrier k/4 and antenna k mod 4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - instances
+     - cell estimate
+     - cell ceiling
+   * - lane
+     - ``pss_lane``
+     - ``u_lane0`` to ``u_lane7``
+     - 22,000
+     - 44,000
+   * - top
+     - ``pss_top``
+     - one
+     - 15,000 (spine)
+     - 30,000
+
+The correlator width ``CORR_WIDTH`` in rtl/pss_pkg.sv is the number of partial correlations a
+lane forms per cycle. It sets the slot, the L = 24/``CORR_WIDTH`` cycles in which a lane takes
+one sample and delivers the result of one timing offset. The design is built with a width of 3,
+so L = 8 and a lane runs at 140.6 Msps, 4.58 times the 30.72 Msps stream. A width of 4 would
+also meet the target, but a width of 2 gives a 12-cycle slot and misses it. Cycle numbers in
+this document are for a width of 3.
+
+The ports of both levels, their transfer rules and the outcome of requests that meet are given in
+the interface specification.
+
+
+Lane datapath
+=============
+
+Samples
+-------
+
+A lane takes one complex sample per slot on ``smp_data``, with I in bits 5:0 and Q in bits 11:6,
+each a 6-bit two's complement number. Samples are numbered n from 0, counting from the first
+sample after reset or from the sample flagged by ``smp_first``. The delay line
+(``pss_delay_line``) holds the last 16 accepted samples and shifts only when a sample is
+accepted. The window of sample n is :math:`x[k]` = sample :math:`n-15+k` for k = 0 to 15, and it
+stays stable for the whole slot.
+
+Replica
+-------
+
+Root r is the cell identity part :math:`N_{ID}^{(2)} = r` (r = 0, 1, 2). Its PSS sequence is
+
+.. math::
+
+   d_r(n) = 1 - 2\,x((n + 43r) \;\mathrm{mod}\; 127), \quad n = 0 \ldots 126,
+
+with :math:`x(i+7) = (x(i+4) + x(i)) \;\mathrm{mod}\; 2` and
+:math:`[x(6) \ldots x(0)] = [1\,1\,1\,0\,1\,1\,0]`. The sequence is placed on subcarriers
+k = n - 63 of a 128-point grid (k = 64 stays empty) and taken to the time domain without
+scaling:
+
+.. math::
+
+   c_r(m) = \sum_{n=0}^{126} d_r(n)\, e^{\,j 2\pi (n-63) m / 128}, \quad m = 0 \ldots 127.
+
+Each component is quantized to its sign. :math:`a_r(m) = -1` where
+:math:`\mathrm{Re}\,c_r(m) < -10^{-6}` and +1 otherwise, and :math:`b_r(m)` is formed the same way
+from the imaginary part, so the replica is :math:`a_r(m) + j\,b_r(m)`. The imaginary part is
+exactly zero at m = 0 and m = 64 and counts as +1 there. Every other component is more than 0.02
+away from zero, and the generator stops with an error if one lies within :math:`10^{-3}` of it.
+
+The generator scripts/gen_replica.py writes rtl/pss_replica_pkg.sv, which holds two 128-bit
+vectors for each root r. Bit m of ``RE_NEG_R``\ *r* is set where :math:`a_r(m) = -1`, and bit m
+of ``IM_NEG_R``\ *r* where :math:`b_r(m) = -1`. ``RE_NEG`` and ``IM_NEG`` concatenate the three,
+root r at bits 128r + 127 to 128r. The package also holds the rotation constants and the DFT
+twiddle given below. The RTL and the reference model both import it.
+
+Partial correlations
+--------------------
+
+For each segment s = 0 to 7 and root r the correlator (``pss_correlator``) forms
+
+.. math::
+
+   P(s,r) = \sum_{k=0}^{15} x[k]\, \overline{c_r(16s + k)},
+   \qquad P_I = \sum (a\,x_I + b\,x_Q), \quad P_Q = \sum (a\,x_Q - b\,x_I),
+
+which is exact in 12 bits signed. The correlator forms one segment a cycle, its three roots
+together, segment 0 first. Each of :math:`P_I` and :math:`P_Q` is then
+saturated to 10 bits signed, the range -512 to 511, and stored.
+
+The lane's ``part_shift`` field (CONFIG bits 1:0) is reserved for an ECO after sign-off. In the
+frozen lane it is written, read back and carried into the ``clk`` domain, where its active copy is
+kept through synthesis, but it has no effect on the data. After the ECO each component is shifted
+right arithmetically by sh = min(``part_shift``, 2) bits before the saturation, giving
+:math:`\lfloor v / 2^{sh} \rfloor`. The value 3 therefore acts as 2.
+
+Segment banks
+-------------
+
+Bank s (``u_bank0`` to ``u_bank7``, each a ``pss_sram_128x64`` around ``fakeram7_128x64``) holds
+segment s of 128 consecutive offsets. An offset is numbered by its first sample. The window of
+sample n gives segment s of offset t = n - 15 - 16s, which is written at address t mod 128. Offset
+t is complete when the window of sample t + 127 has been correlated, and it is read in the slot of
+sample n = t + 128, at address n mod 128, from all eight banks twice (pass A, then pass B).
+
+.. list-table:: Bank word
+   :header-rows: 1
+
+   * - bits
+     - content
+   * - 9:0
+     - :math:`P_I`, root 0
+   * - 19:10
+     - :math:`P_Q`, root 0
+   * - 29:20
+     - :math:`P_I`, root 1
+   * - 39:30
+     - :math:`P_Q`, root 1
+   * - 49:40
+     - :math:`P_I`, root 2
+   * - 59:50
+     - :math:`P_Q`, root 2
+   * - 63:60
+     - zero
+
+The macro's ``ce_in`` and ``we_in`` are active high. It writes at a rising edge when both are
+high and reads when ``ce_in`` is high and ``we_in`` low. Read data is valid only in the cycle that
+follows the read edge and is unknown in every other cycle, including after writes and idle
+cycles, and the testbench's bank model (tb/fakeram7_128x64.sv) drives X there. The lane therefore
+registers the eight read words (480 bits) at the end of the cycle after each read and uses the
+bank outputs at no other time.
+
+Cycles are counted from the cycle in which ``smp_vld`` of sample n is high at the lane pin
+(cycle 0). The sample is in the input register in cycle 1 and in the delay line from cycle 2.
+
+.. list-table:: Bank schedule of the slot of sample n
+   :header-rows: 1
+
+   * - cycle
+     - access
+     - address
+   * - 5
+     - write bank 0
+     - (n - 15 - 16s) mod 128
+   * - 6
+     - read A of every bank
+     - n mod 128
+   * - 7
+     - write banks 1 and 2
+     - (n - 15 - 16s) mod 128
+   * - 8
+     - write bank 3
+     - as above
+   * - 9
+     - read B of every bank
+     - n mod 128
+   * - 10
+     - write banks 4 and 5
+     - (n - 15 - 16s) mod 128
+   * - 11, 12
+     - write bank 6, 7
+     - as above
+
+Each bank is written once and read twice per slot, and it is accessed at most once a cycle. The
+write of segment 7 of offset n - 128 is made in cycle 12 of the previous sample's slot, at the
+latest cycle 4 of this one, so both reads see it. Accepted samples are at least L cycles apart,
+so the reads of one slot never meet a write from another slot, whatever the gaps between
+samples. The read register holds the pass A words in cycles 8 to 10 and the pass B words from
+cycle 11 until the next slot's read.
+
+
+Rotation and DFT
+----------------
+
+Both passes take one root a cycle from the read register, pass A in cycles 8 to 10 and pass B in
+cycles 11 to 13. Pass A uses :math:`y[s] = P(s,r)` unchanged. Pass B rotates segment s by
+:math:`e^{-j\pi s/8}` with quantized constants :math:`C_s = \mathrm{round}(256\cos(\pi s/8))` and
+:math:`S_s = \mathrm{round}(256\sin(\pi s/8))`, rounding half away from zero:
+
+.. list-table:: Rotation constants
+   :header-rows: 1
+
+   * - s
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - :math:`C_s`
+     - 256
+     - 237
+     - 181
+     - 98
+     - 0
+     - -98
+     - -181
+     - -237
+   * - :math:`S_s`
+     - 0
+     - 98
+     - 181
+     - 237
+     - 256
+     - 237
+     - 181
+     - 98
+
+.. math::
+
+   y_I = (P_I C_s + P_Q S_s + 128) \gg 8, \qquad y_Q = (P_Q C_s - P_I S_s + 128) \gg 8
+
+Here and below :math:`\gg` (``>>>`` in the listing) is an arithmetic right shift, which rounds
+toward minus infinity. The 8-point DFT :math:`X[m'] = \sum_s y[s] W_8^{s m'}`,
+:math:`W_8 = e^{-j 2\pi/8}`, is computed in exactly this order, with every complex value written
+as its I and Q parts:
+
+::
+
+   a[s] = y[s] + y[s+4]                                  s = 0..3
+   b[s] = y[s] - y[s+4]
+
+   e[0] = b[0]
+   e[1]: eI = ((bI + bQ)*181 + 128) >>> 8,   eQ = ((bQ - bI)*181 + 128) >>> 8     b = b[1]
+   e[2]: eI = bQ,                             eQ = -bI                              b = b[2]
+   e[3]: eI = ((bQ - bI)*181 + 128) >>> 8,   eQ = ((-bI - bQ)*181 + 128) >>> 8    b = b[3]
+
+   DFT4(z): u = z[1] - z[3],  vI = uQ,  vQ = -uI
+            Z0 = (z[0] + z[2]) + (z[1] + z[3])
+            Z1 = (z[0] - z[2]) + v
+            Z2 = (z[0] + z[2]) - (z[1] + z[3])
+            Z3 = (z[0] - z[2]) - v
+
+   X[2m]   = DFT4(a)[m]                                  m = 0..3
+   X[2m+1] = DFT4(e)[m]
+
+No rounding or saturation other than those shown is made between the stored partials and the
+magnitude, and every intermediate value is kept at full width. Bin m' of pass p (A = 0, B = 1)
+is frequency hypothesis f = 2m' + p, so pass A gives the even hypotheses and pass B the odd ones.
+
+Magnitude and result
+--------------------
+
+``pss_magnitude`` forms max(\|I\|, \|Q\|) + (min(\|I\|, \|Q\|) >> 1) of each bin and saturates it
+to 16 bits unsigned. ``pss_result`` sends the six beats of an offset on consecutive cycles, with
+``res_vld`` high on all six and ``res_sop`` on the first. In every beat
+``res_data[16m'+15:16m']`` is the magnitude of bin m' (m' = 0 to 7) of that beat's pass and root.
+
+.. list-table:: Result beats of one offset
+   :header-rows: 1
+
+   * - beat
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+   * - pass
+     - A
+     - A
+     - A
+     - B
+     - B
+     - B
+   * - root
+     - 0
+     - 1
+     - 2
+     - 0
+     - 1
+     - 2
+
+The first beat of offset n - 128 is at the lane's result pins in cycle 19, counted from the
+``smp_vld`` of sample n as in the bank schedule, and this latency is the same in all lanes.
+Results exist only for n >= 128, so the first follows the 129th sample after reset or
+``smp_first``. ``res_data`` is unspecified while ``res_vld`` is low.
+
+Overrun
+-------
+
+An ``smp_vld`` that arrives less than L cycles after the last accepted one is dropped together
+with its data and ``smp_first``, and sets the sticky overrun flag (lane STATUS bit 0). A dropped
+sample does not restart the interval. The spine never causes an overrun, so only the lane's own
+testbench exercises it.
+
+
+Spine
+=====
+
+Ingress and fan-out
+-------------------
+
+``pss_ingress`` registers the sample port at the west edge, runs the search and accepts at most
+one beat per slot. ``pss_fanout`` carries each lane's 12 bits, ``smp_vld`` and ``smp_first`` east
+along the spine with the same number of register stages to every lane, so all lanes take a beat
+in the same cycle.
+
+Sums and best hypothesis
+------------------------
+
+Each collector (``u_collect0`` for lanes 0 to 3, ``u_collect1`` for lanes 4 to 7) receives every
+lane's result exactly 3 cycles after it leaves the lane, with the nearer lanes padded to match.
+For each hypothesis (r, f) it adds the four lanes' 16-bit magnitudes into an 18-bit sum. The best
+hypothesis of an offset is the one of its 48 with the highest sum. A tie goes to the lowest root
+and then to the lowest f. Offset numbers t count the collector's result packets from 0 at the
+launch of the search.
+
+Peak lists
+----------
+
+Each carrier has one ``pss_peaklist`` of 16 entries, each holding a valid bit, the metric (the
+best sum, 18 bits), the offset (16 bits), the root (2 bits) and f (4 bits). Valid entries are
+ranked by metric, highest first, and every invalid entry ranks below every valid one, whatever
+its metric. Each offset's best hypothesis is inserted in one cycle. It goes below every entry of
+equal metric, so among equal metrics the earlier offset ranks higher, and the entry pushed past
+rank 15 is lost. A candidate whose metric does not exceed that of the last entry of a full list
+is therefore discarded. Both lists are cleared to all invalid at launch.
+
+Search sequence
+---------------
+
+A search runs in four phases:
+
+1. Launch. Node 0 accepts a START (CONTROL bit 0), acknowledges it at once and sets STATUS
+   bit 4. The search is launched only when that frame has come back round the ring to the
+   spine's return stage, so that every frame ahead of it has passed every lane, and then in the
+   first ``clk`` cycle in which all eight ``cfg_ready`` are high. The search length N is the value
+   SEARCH_LEN holds when the START frame reaches the return stage. At launch the lists and the
+   offset count are cleared and ``s_ready`` rises. STATUS bit 0 is set when the first beat is
+   accepted.
+2. Fill. The first 128 beats fill the banks and give no results.
+3. Search. Beats 128 to N + 127 give the results of offsets 0 to N - 1, one insertion per
+   offset in each list. After N + 128 beats ``s_ready`` stays low.
+4. Drain. When offset N - 1 has been inserted in both lists, ``pss_egress`` sends the 32
+   entries on the candidate port. STATUS bit 1 is set when the first entry is presented and
+   bit 2 when the last is transferred, which also clears bit 0.
+
+A START is refused while a search is launched or pending, while SEARCH_LEN is 0, and while node 0
+sees the ``clk`` domain in reset. A refused START is acknowledged, sets STATUS bit 3 and has no
+other effect. A START that has not been launched when either reset is asserted is cancelled.
+
+
+Register ring
+=============
+
+Frames
+------
+
+The ring is 32 bits wide on ``ring_clk``. It runs from ``ring_i`` of the top through node 0 in the
+spine, lanes 0, 1, 2, 3, 7, 6, 5 and 4, and back through the spine to ``ring_o``.
+
+.. list-table:: Ring frame
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 31
+     - valid
+     - the word is a frame
+   * - 30
+     - write
+     - 1 for a write, 0 for a read
+   * - 29
+     - ack
+     - set by the node that acted
+   * - 28:25
+     - hop
+     - nodes still to pass before the target
+   * - 24:16
+     - addr
+     - register address in the target node
+   * - 15:0
+     - data
+     - write data, or read data on return
+
+A word with valid clear is idle, and every node forwards it as all zeros. Every node decrements
+the hop count of every valid frame, modulo 16. A node acts on a valid frame whose ack is clear
+and whose hop count, as received, is 0. It sets ack and either writes data into the addressed
+register or, for a read, replaces data with the register's value. A read returns the value the
+register holds before any update in the same ``ring_clk`` cycle. A read of an unmapped address
+returns 0, and a write to an unmapped or read-only address is ignored, both with ack set. Hop
+count h addresses node h, where node 0 is the spine, nodes 1 to 4 are lanes 0 to 3 and nodes 5 to
+8 are lanes 7 to 4. A frame returns with hop (h - 9) mod 16, and a frame with h = 9 to 15 returns
+with ack clear and its data unchanged.
+
+Every frame passes the same 35 registers, so a frame driven on ``ring_i`` in ``ring_clk`` cycle j
+is driven on ``ring_o`` in cycle j + 35. Frames keep their order, and one frame can be driven in
+every cycle. Only the nodes change a frame.
+
+.. list-table:: Ring stages (p is the lane's position 0 to 7 in ring order)
+   :header-rows: 1
+
+   * - stage
+     - register
+   * - 1
+     - node 0 input (``ring_i`` port register), where node 0 acts
+   * - 2
+     - node 0 output
+   * - 3 + 4p
+     - spine relay to the lane
+   * - 4 + 4p
+     - lane input, where the lane acts
+   * - 5 + 4p
+     - lane output
+   * - 6 + 4p
+     - spine relay from the lane
+   * - 34
+     - spine relay from lane 4, the return stage
+   * - 35
+     - ``ring_o`` port register
+
+Node 0 registers
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - content
+   * - 0x000
+     - VERSION
+     - RO
+     - 0x0100
+     - design version
+   * - 0x001
+     - SEARCH_LEN
+     - RW
+     - 0x0040
+     - N, the number of offsets of the next search, 1 to 65535
+   * - 0x002
+     - CONTROL
+     - WO
+     - 0x0000
+     - bit 0 START, acts when written with 1, reads 0
+   * - 0x003
+     - STATUS
+     - see below
+     - 0x0000
+     - search state
+   * - 0x004
+     - LANE_READY
+     - RO
+     - 0x0000
+     - bit k is ``cfg_ready`` of lane k, bits 15:8 read 0
+
+.. list-table:: Node 0 STATUS
+   :header-rows: 1
+
+   * - bit
+     - name
+     - access
+     - set when
+     - cleared when
+   * - 0
+     - busy
+     - RO
+     - the first beat of the search is accepted
+     - the last entry of its drain is transferred, or a ``clk`` reset
+   * - 1
+     - drain
+     - W1C
+     - the first entry of a drain is presented
+     - written with 1
+   * - 2
+     - done
+     - W1C
+     - the last entry of a drain is transferred
+     - written with 1
+   * - 3
+     - refused
+     - W1C
+     - a START is refused
+     - written with 1
+   * - 4
+     - pending
+     - RO
+     - a START is accepted
+     - busy reads 1, or the START is cancelled
+
+Bits 15:5 read 0. Busy and pending are live copies of the ``clk`` state. Unless a reset
+intervenes, they never both read 0 between the acceptance of a START and the end of its drain.
+Because busy is set only by the first beat, which carries ``smp_first`` to the lanes, a
+configuration write sent after busy has read 1 always applies to the next search.
+
+Lane registers
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - content
+   * - 0x000
+     - VERSION
+     - RO
+     - 0x0101
+     - design version
+   * - 0x001
+     - CONFIG
+     - RW
+     - 0x0000
+     - bits 1:0 ``part_shift``, other bits read 0 and ignore writes
+   * - 0x002
+     - STATUS
+     - see below
+     - 0x0000
+     - lane state
+
+.. list-table:: Lane STATUS
+   :header-rows: 1
+
+   * - bit
+     - name
+     - access
+     - set when
+     - cleared when
+   * - 0
+     - overrun
+     - W1C
+     - a sample is dropped for overrun
+     - written with 1
+   * - 1
+     - cfg_ready
+     - RO
+     - the lane's ``cfg_ready`` is high
+     - the lane's ``cfg_ready`` is low
+
+Bits 15:2 read 0.
+
+Configuration and status crossings
+----------------------------------
+
+The lane's CONFIG register is in the ``ring_clk`` domain and is carried into ``clk`` by a request
+and acknowledge handshake over held registers, each flag of the handshake through its own
+``pss_sync``. A second update waits for the first to finish and then carries the newest value.
+The ``clk`` side holds the received value as a pending copy, which becomes the active copy when a
+sample flagged ``smp_first`` is accepted. A write in mid-search therefore takes effect at the next
+search, and all lanes change on the same sample.
+
+``cfg_ready`` is high when the pending copy equals the ring register and no transfer is in
+flight. It falls within 16 ``clk`` cycles of the ``ring_clk`` edge at which a write changes
+CONFIG, which is well before the START frame behind that write can reach the return stage. A
+write of the value already held may leave it high. After a reset of either domain, or of both,
+the handshake runs again and ``cfg_ready`` stays low until the pending copy equals the ring
+register.
+
+Status flags (the lane's overrun, and drain and done of node 0) are set on the ``clk`` side and
+sent to the ``ring_clk`` side by a request and acknowledge handshake. Each flag stays set on the
+``clk`` side until its transfer is acknowledged, and the ring side then sets its sticky bit. A
+flag is visible to a ring read within 12 ``ring_clk`` cycles of its event. A W1C write and a new
+set in the same ``ring_clk`` cycle leave the bit set. The live bits (busy, pending, ``cfg_ready``
+and LANE_READY) pass through ``pss_sync`` and lag the ``clk`` state by at most 3 ``ring_clk``
+cycles.
+
+
+Resets
+======
+
+The top's reset ports ``rst_n`` (``clk``) and ``ring_rst_n`` (``ring_clk``) are asynchronous and
+active low. ``pss_rstgen`` synchronizes each in two stages of ``pss_sync`` in its own domain and
+drives one distribution register, which node 0 and the spine use. Every lane gets a further
+registered copy with the same number of stages for every lane, so the lane's reset inputs are
+synchronous and all lanes leave reset in the same cycle. ``pss_rstgen`` also synchronizes each
+reset into the other domain in two stages, and each lane does the same for its own crossings, so
+each side of a crossing knows when the other is in reset and keeps its half idle until both are
+out of reset. All flops use synchronous reset, because ASAP7 has no scan flop with an
+asynchronous one, and every clock gate's enable includes its domain's reset so that gated
+registers are cleared.
+
+.. list-table:: Effect of each reset
+   :header-rows: 1
+
+   * - state
+     - ``rst_n`` alone
+     - ``ring_rst_n`` alone
+   * - search in progress
+     - aborted, no further entries, done not set, busy reads 0
+     - continues and drains with its own length
+   * - sample port
+     - ``s_ready`` low until a START is launched
+     - unchanged
+   * - candidate port
+     - ``c_valid`` low, unsent entries lost
+     - unchanged
+   * - lanes' ``clk`` logic
+     - sample count, delay line, overrun flag and both configuration copies cleared
+     - pending copies take the reset values through the handshake, active at the next
+       ``smp_first``
+   * - collectors and peak lists
+     - cleared, all entries invalid
+     - unchanged
+   * - ring registers and sticky bits
+     - kept
+     - reset values
+   * - frames on the ring
+     - pass as usual
+     - lost, ``ring_o`` is 0
+   * - START not yet launched
+     - cancelled
+     - cancelled
+   * - status flags held on the ``clk`` side
+     - cleared
+     - kept and delivered after the reset
+   * - ``cfg_ready`` and LANE_READY
+     - low until the handshake has run again
+     - the same
+
+When both are asserted, both columns apply, which is the state after power-up. The two may be
+released in either order.
+
+Each reset port must be held low for at least 80 ns (four ``ring_clk`` periods, 90 ``clk``
+cycles), whether one reset or both are asserted. The length is set by the crossing into the
+slower clock. A reset reaches the ``ring_clk`` side of a crossing after up to three ``ring_clk``
+edges (two synchronizer stages and one edge that may resolve late), and one more edge puts it
+into the register that holds that side's half of the handshake idle. With four periods, that side
+has seen the reset before the other side can leave it. The ``clk`` path takes at most seven rising
+edges (two synchronizer stages and one late edge, the distribution register, the lane's copy and
+its input register, and the clock gates' latch cycle, which opens the gates one cycle before the
+gated registers are cleared), well inside 90 cycles.
+
+While the logic behind a port is in reset, the port accepts nothing. ``s_ready`` is low during
+and after a ``clk`` reset until a search is launched, and ``c_valid`` is low during a ``clk``
+reset. ``ring_o`` is 0 during a ring reset, and frames captured from ``ring_i`` at the first three
+rising ``ring_clk`` edges after ``ring_rst_n`` rises are dropped. Frames are accepted from the
+fourth edge, or from the fifth when the first synchronizer stage resolves late, which never
+happens in RTL simulation. A START is refused while node 0 sees the ``clk`` domain in reset.
+
+
+Clocks and timing budgets
+=========================
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - mode
+     - period
+     - relation
+   * - ``clk``
+     - ``clk``
+     - func
+     - 0.8888 ns (1.125 GHz)
+     - main clock
+   * - ``ring_clk``
+     - ``ring_clk``
+     - func
+     - 20 ns
+     - asynchronous to ``clk``
+   * - shift clock
+     - ``clk`` and ``ring_clk``
+     - shift
+     - 10 ns
+     - both ports driven by the tester, asynchronous to each other
+
+Setup uncertainty is 27 ps and hold uncertainty 8 ps on every clock in every mode. Setup is signed
+off at SS (0.63 V, 100 C) and hold at SS and FF, with 5% OCV on cells and nets. The banks have a
+single Liberty view, so figures that depend on it are estimates and take a 10% derate. The only
+paths between ``clk`` and ``ring_clk`` run through ``pss_sync`` flops (named ``sync_q``) and the
+held registers of the handshakes. The top's clock tree balances each lane's ``clk`` pin against
+the spine's port registers, with the lane's own insertion delay, taken from the lane's run, as
+the pin's latency.
+
+Port drivers and loads
+----------------------
+
+Every signal input of both levels is driven by a ``BUFx4_ASAP7_75t_R``, and every output
+drives 4 fF. At the top this stands for a register of the sample memory or of the candidate
+consumer about 20 um from the edge, whose input is about 0.5 fF at SS, plus the wire at about
+0.18 fF/um. In the lane's own runs it stands for the spine's buffer beside the lane pin and the
+wire to its port register. The top's port budgets are listed in the integration notes
+(doc/integration.rst).
+
+Lane port budgets
+-----------------
+
+Every lane port other than the clocks and the scan ports is registered on both sides of the
+boundary. An input path runs from a spine register through spine wire and buffers to the lane
+pin, then through the lane's buffers to a lane register, and an output path runs the other way.
+At the slow corner such a path may take (888.8 - 27) / 1.05 = 820.8 ps of underated delay. The
+spine gets 55% of the period, because its port registers serve a 126 um lane edge from the middle
+of a 44 um spine, while a lane keeps its port registers at the pins.
+
+.. list-table:: Budget of a lane port on ``clk``
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - input and output delay in the lane's constraints, 55% of 888.8 ps
+     - 489 ps
+   * - left to the lane, 888.8 - 489 - 27
+     - 372.8 ps
+   * - lane path after the 5% derate
+     - 355 ps
+   * - spine path after the derate, (888.8 - 27 - 399.8) / 1.05
+     - 440 ps
+   * - margin for skew between the two port registers, 820.8 - 355 - 440
+     - 26 ps
+
+The same 55% applies to the ring ports (11 ns of 20 ns) and, in shift mode, to the scan ports
+(5.5 ns of 10 ns). The minimum input and output delay is 0 on every lane port. The lane's
+``scan_in`` and ``scan_out`` connect straight to the top's scan ports, and ``scan_en`` is static
+in both modes.
+
+
+Floorplan
+=========
+
+Lane
+----
+
+The lane core is exactly 320 rows of 0.27 um, 86.4 um tall. The eight banks (16.72 by 21.6 um
+each, pins on the left edge on M4) stand in two columns of four, flush with the core's east and
+west edges and with its top and bottom, so no short rows are left between them. The east column
+is placed R0 and the west column mirrored (MY), so that every bank's pins face the middle. The
+core width is set at the first synthesis for 54% utilization (cells, taps and macros over the
+core). The 2,889 um² of macros and an estimated 3,000 um² of cells give (2,889 + 3,000) / 0.54 /
+86.4 = 126 um, or 1.46:1. If the cell area puts the width outside 1.4 to 1.6 times the height,
+the bank arrangement is redesigned before layout.
+
+The spine-facing edge is the lane's south edge, and every lane port is placed on it, in a single
+pin order file in flow/ used by both levels. The correlator sits in the middle, away from the
+spine. The combine, magnitude and result register sit in the middle along the spine edge, where
+the read buses of both columns meet the result pins, and the delay line and sample inputs sit
+beside them. The bank write data and address are registered beside each column, apart from the
+saturation logic, because the bank inputs need hold padding (50 ps at every corner).
+
+Top
+---
+
+The top is about 2.5:1. Lanes 0 to 3 stand west to east above the spine in R0, and lanes 4 to 7
+west to east below it in MX, so every lane's ports face the spine and keep the same west to east
+order. Channels between lanes are at most 12 um. With 126 um lanes the core is 4 x 126 + 3 x 12 =
+541 um wide, and 2.5:1 leaves a spine about 44 um tall between the two rows of 86.4 um.
+
+Over the lanes the top routes only on M7, which is vertical, so every horizontal top wire runs in
+the spine. The collectors and peak lists sit between lane columns 1 and 2, ``u_collect0`` in the
+north half of the spine and ``u_collect1`` in the south half, so no result bus runs further than
+about 1.5 lane widths. The ingress, ``pss_rstgen`` and node 0 sit at the west end, and the
+candidate bus runs from the lists back to the west edge. The sample, candidate, ring, clock,
+reset and scan ports are all on the west edge, within the spine's part of it, with ``s_*`` and
+``c_*`` in the sample memory's bit order.
+
+
+Power
+=====
+
+Lanes route signals and power on M1 to M6, with their power pins on M6 straps, which run east to
+west. The top routes signals on M1 to M7 and power on M8 and M9 only, with M7 stubs down to the
+lanes' straps. The 3% static drop of each rail is shared as 0.5% in the lane and 2.5% at the top,
+because the drops add. Each bank is counted at 2 mW.
+
+The top is fed from bumps at most 50 um apart on each rail. Each bump is modelled as points
+along the M9 straps under its pad, never as every strap.
+
+Current enters a lane's M6 straps only at the top's M7 stubs, so both levels use the same feed
+points. Each strap of either rail is fed at n = ceil(W / 20 um) positions, where W is the lane
+core width, spaced W/n apart with half a spacing before the first and after the last. For W =
+126 um that is 7 positions, 18 um apart. The top builds its stubs at exactly those positions over
+every lane, which MX placement leaves unchanged, and the lane's IR-drop run takes its sources only
+there, never along the whole pin. A lane draws about 36 mA. Spread over 16 straps a rail at about
+1 ohm/um, it drops about 0.7 mV along M6 between stubs 18 um apart, against 3.6 mV, the lane's
+whole share, with stubs 40 um apart.
+
+
+Scan and clock gating
+=====================
+
+The lane has 8 scan chains and the top 8 of its own, each of at most 1,000 flops. No chain mixes
+``clk`` and ``ring_clk`` flops. Chain 7 of each level holds that level's ``ring_clk`` flops and
+chains 0 to 6 its ``clk`` flops. The scan ports exist in the RTL with their outputs tied low, and
+the flow replaces and stitches the flops by location. ``scan_in`` and ``scan_out`` bits 7:0 are
+the spine's chains and bits 8k+15 to 8k+8 are lane k's.
+
+Clock gates (``pss_clock_gate`` around ``ICGx1_ASAP7_75t_R``) cover the delay line, correlator,
+combine and result registers of each lane and the spine's collectors and lists. Their test
+enable is ``scan_en``. The flow's constraints leave ``scan_en`` free, so that shift paths through
+the gates get hold repair, and the sign-off modes hold it by case analysis at 0 in ``func`` and 1
+in ``shift``.
