@@ -686,8 +686,7 @@ Every signal input of both levels is driven by a ``BUFx4_ASAP7_75t_R``, and ever
 drives 4 fF. At the top this stands for a register of the sample memory or of the candidate
 consumer about 20 um from the edge, whose input is about 0.5 fF at SS, plus the wire at about
 0.18 fF/um. In the lane's own runs it stands for the spine's buffer beside the lane pin and the
-wire to its port register. The top's port budgets are listed in the integration notes
-(doc/integration.rst).
+wire to its port register. The top's port budgets are listed in the integration notes.
 
 Lane port budgets
 -----------------
