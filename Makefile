@@ -1,0 +1,163 @@
+LEVEL ?= pss_lane
+.DEFAULT_GOAL := ci-flow
+BUILD ?= build/$(LEVEL)
+LOGS := $(BUILD)/logs
+REPORTS := $(BUILD)/reports
+THREADS := 4
+
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR := $(PLATFORM_DIR)/lef
+STAGE := flow/stage.sh
+
+include tools/tools.mk
+
+# libraries
+VT := LVT RVT
+VT_TAGS := $(patsubst %VT,%,$(VT))
+cell_libs = $(foreach vt,$(VT), \
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)
+BANK_MASTER := fakeram7_128x64
+MACRO_LIB := $(LIB_DIR)/$(BANK_MASTER).lib
+MACRO_LEF := $(LEF_DIR)/$(BANK_MASTER).lef
+
+export FLOW_LEVEL := $(LEVEL)
+export FLOW_BUILD := $(BUILD)
+export FLOW_THREADS := $(THREADS)
+export FLOW_PLATFORM_DIR := $(PLATFORM_DIR)
+export FLOW_LIBS_SLOW := $(strip $(call cell_libs,SS) $(MACRO_LIB))
+export FLOW_LIBS_FAST := $(strip $(call cell_libs,FF) $(MACRO_LIB))
+export FLOW_MACRO_LIB := $(MACRO_LIB)
+export FLOW_LEFS := $(LEF_DIR)/asap7_tech_1x_201209.lef \
+  $(foreach tag,$(VT_TAGS),$(LEF_DIR)/asap7sc7p5t_28_$(tag)_1x_220121a.lef) $(MACRO_LEF)
+export FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFLQN* DFFASRHQNx1_* DHL* DLL* ICG*
+export FLOW_SDC := constraints/$(LEVEL)_flow.sdc
+SDC_FILES := $(wildcard constraints/$(LEVEL)_*.sdc)
+
+# synthesis
+RTL := $(if $(wildcard designs/$(LEVEL).json), \
+  $(filter rtl/%,$(shell jq -r '.files[]' designs/$(LEVEL).json)), \
+  $(sort $(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv))))
+export FLOW_RTL := $(RTL)
+export FLOW_SYNTH_BLACKBOXES ?=
+export FLOW_SYNTH_DONT_USE := $(filter-out ICG*,$(FLOW_DONT_USE)) SDF*
+
+ifeq ($(LEVEL),pss_lane)
+
+# floorplan: 320 rows, the height of four banks, and a width for 54 % utilization
+export FLOW_CORE_ROWS := 320
+export FLOW_UTILIZATION := 54
+export FLOW_WIDTH_STEP := 1.728
+export FLOW_CORE_MARGIN := 0.108 0.27
+export FLOW_BANK_MASTER := $(BANK_MASTER)
+export FLOW_MACRO_HALO := 1.08
+export FLOW_TAP_CELL := TAPCELL_ASAP7_75t_R
+export FLOW_TAP_DISTANCE := 25
+export FLOW_PIN_ORDER := flow/$(LEVEL).pins
+export FLOW_PIN_LAYER := M5
+
+# scan: chains 0 to 6 on clk, chain 7 on ring_clk
+export FLOW_SCAN_CHAINS := 8
+export FLOW_SCAN_RING_CHAIN := 7
+export FLOW_SCAN_MAX_LENGTH := 1000
+
+# placement
+export FLOW_ROUTING_LAYERS := M2-M6
+export FLOW_PLACE_DENSITY := 0.60
+export FLOW_MAX_UTILIZATION := 70
+
+# spare cells, beside the saturation registers and the bank write registers of each column
+export FLOW_SPARE_NEAR := {u_corr\..*total_[iq]_q} {u_corr\..*g_hold\[[0-3]\].*field_q} \
+  {u_corr\..*g_hold\[[4-7]\].*field_q}
+
+endif
+
+# stage scripts and the placed database, which another level's settings may replace
+FLOORPLAN_TCL ?= flow/floorplan.tcl
+PDN_TCL ?= flow/pdn.tcl
+REPORTS_TCL ?= flow/reports.tcl
+CHECK_FLOORPLAN_TCL ?= flow/check_floorplan.tcl
+PLACED_TARGET ?= spares
+export FLOW_PLACED_STAGE ?= 3_4_spares
+STAGE_TCL := flow/common.tcl $(SDC_FILES)
+SYNTH_NETLIST := $(BUILD)/1_synth.v
+
+-include $(wildcard flow/*.mk)
+
+PLACED := $(BUILD)/$(FLOW_PLACED_STAGE)
+
+.PHONY: synth floorplan scan-replace pdn place-initial scan-stitch place spares reports picture \
+        check-floorplan ci-flow early flow-env clean-level
+
+synth:
+	@$(STAGE) 1_synth $(LOGS)/1_synth.log "$(RTL) $(SDC_FILES) $(SYNTH_SCRIPT)" \
+	  "$(SYNTH_NETLIST)" $(SYNTHESIZE)
+
+floorplan: synth
+	@$(STAGE) 2_1_floorplan $(LOGS)/2_1_floorplan.log \
+	  "$(SYNTH_NETLIST) $(STAGE_TCL) $(FLOORPLAN_TCL) $(FLOW_PIN_ORDER)" \
+	  "$(BUILD)/2_1_floorplan.odb $(BUILD)/2_1_floorplan.def" $(LAYOUT) $(FLOORPLAN_TCL)
+
+scan-replace: floorplan
+	@$(STAGE) 2_2_scan_replace $(LOGS)/2_2_scan_replace.log \
+	  "$(BUILD)/2_1_floorplan.odb $(STAGE_TCL) flow/scan_replace.tcl" \
+	  "$(BUILD)/2_2_scan_replace.odb $(BUILD)/2_2_scan_replace.def" $(LAYOUT) flow/scan_replace.tcl
+
+pdn: scan-replace
+	@$(STAGE) 2_3_pdn $(LOGS)/2_3_pdn.log \
+	  "$(BUILD)/2_2_scan_replace.odb $(STAGE_TCL) $(PDN_TCL)" \
+	  "$(BUILD)/2_3_pdn.odb $(BUILD)/2_3_pdn.def" $(LAYOUT) $(PDN_TCL)
+
+place-initial: pdn
+	@$(STAGE) 3_1_place_initial $(LOGS)/3_1_place_initial.log \
+	  "$(BUILD)/2_3_pdn.odb $(STAGE_TCL) flow/place.tcl" \
+	  "$(BUILD)/3_1_place_initial.odb $(BUILD)/3_1_place_initial.def" \
+	  env PLACE_PASS=initial $(LAYOUT) flow/place.tcl
+
+scan-stitch: place-initial
+	@$(STAGE) 3_2_scan_stitch $(LOGS)/3_2_scan_stitch.log \
+	  "$(BUILD)/3_1_place_initial.odb $(STAGE_TCL) flow/scan_stitch.tcl" \
+	  "$(BUILD)/3_2_scan_stitch.odb $(BUILD)/3_2_scan_stitch.def" $(LAYOUT) flow/scan_stitch.tcl
+
+place: scan-stitch
+	@$(STAGE) 3_3_place $(LOGS)/3_3_place.log \
+	  "$(BUILD)/3_2_scan_stitch.odb $(STAGE_TCL) flow/place.tcl" \
+	  "$(BUILD)/3_3_place.odb $(BUILD)/3_3_place.def" \
+	  env PLACE_PASS=timing $(LAYOUT) flow/place.tcl
+
+spares: place
+	@$(STAGE) 3_4_spares $(LOGS)/3_4_spares.log \
+	  "$(BUILD)/3_3_place.odb $(STAGE_TCL) flow/spares.tcl" \
+	  "$(BUILD)/3_4_spares.odb $(BUILD)/3_4_spares.def $(BUILD)/3_4_spares.v" $(LAYOUT) flow/spares.tcl
+
+reports: $(PLACED_TARGET)
+	@$(STAGE) 3_5_reports $(LOGS)/3_5_reports.log \
+	  "$(PLACED).odb $(STAGE_TCL) $(REPORTS_TCL)" \
+	  "$(REPORTS)/3_5_cells.rpt $(REPORTS)/3_5_timing.rpt" $(LAYOUT) $(REPORTS_TCL)
+
+picture: $(PLACED_TARGET)
+	@$(STAGE) 3_6_picture $(LOGS)/3_6_picture.log \
+	  "$(PLACED).def flow/picture.tcl" "$(REPORTS)/$(LEVEL)_placed.png" $(PICTURE) flow/picture.tcl
+
+check-floorplan: $(PLACED_TARGET)
+	@$(STAGE) 3_7_check_floorplan $(LOGS)/3_7_check_floorplan.log \
+	  "$(PLACED).odb $(STAGE_TCL) $(CHECK_FLOORPLAN_TCL) $(FLOW_PIN_ORDER)" \
+	  "$(REPORTS)/3_7_check_floorplan.rpt" $(LAYOUT) $(CHECK_FLOORPLAN_TCL)
+	@cat $(REPORTS)/3_7_check_floorplan.rpt
+
+ci-flow: reports check-floorplan
+	$(CHECK_LOGS) $(LOGS)
+
+early: $(PLACED_TARGET)
+	signoff run signoff/$(LEVEL).toml --early $(PLACED).def --out build/signoff/$(LEVEL).early -j $(THREADS)
+
+# the settings as shell exports, for an interactive session on a stage's database
+flow-env:
+	@$(foreach variable,$(sort $(filter FLOW_%,$(.VARIABLES))),echo "export $(variable)='$($(variable))'";)
+
+clean-level:
+	rm -rf $(BUILD)
