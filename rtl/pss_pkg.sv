@@ -1,7 +1,7 @@
 package pss_pkg;
 
   // correlator width: partial correlations per cycle, 2 to 4
-  localparam int CORR_WIDTH = 3;
+  localparam int CORR_WIDTH = 4;
 
   // slot length in cycles, one timing offset per slot
   localparam int SLOT_CYCLES = 24 / CORR_WIDTH;
