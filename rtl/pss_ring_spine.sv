@@ -227,7 +227,7 @@ module pss_ring_spine (
                                         && from_lane_q[7][0])
     else $error("START frame not in the return stage when expected");
 
-  // launch handshake, ring side; the length is held while the request is up
+  // launch handshake, ring side
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n || !clk_up)
       launch_req_q <= 1'b0;
@@ -237,8 +237,10 @@ module pss_ring_spine (
       launch_req_q <= 1'b0;
   end
 
+  // the length is taken with the START, so a later write of SEARCH_LEN,
+  // zero included, cannot reach a search that is already on its way
   always_ff @(posedge ring_clk) begin
-    if (go)
+    if (start_write && !refuse)
       launch_len_q <= search_len_q;
   end
 
