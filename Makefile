@@ -161,3 +161,5 @@ flow-env:
 
 clean-level:
 	rm -rf $(BUILD)
+
+include ci.mk

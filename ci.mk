@@ -1,0 +1,36 @@
+# checks that CI runs on every landing; the layout stages above supply the placed lane
+
+SIGNOFF_OUT := build/signoff
+LEVELS := pss_lane pss_top
+
+.PHONY: ci replica-check model-check docs-check bench mutants early-all xcheck
+
+replica-check:
+	python3 scripts/gen_replica.py --check
+
+model-check:
+	mkdir -p build/model
+	verilator --binary --timing -j $(THREADS) --top-module model_check -Mdir build/model/obj \
+	  rtl/pss_replica_pkg.sv model/pss_model_pkg.sv model/tests/model_check.sv -o model_check >build/model/build.log
+	build/model/obj/model_check | tee build/model/run.log
+	grep -q "^0*[1-9][0-9]* passed, 0 failed" build/model/run.log
+
+docs-check:
+	for file in doc/*.rst model/README.rst tools/README.rst; do \
+	  python3 -m docutils --halt=warning $$file /dev/null || exit 1; done
+
+bench:
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml --only lock,design,bench --out $(SIGNOFF_OUT)/$$level.bench -j $(THREADS) || exit 1; \
+	done
+
+mutants:
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml --only mutants --out $(SIGNOFF_OUT)/$$level.mutants -j $(THREADS) || exit 1; \
+	done
+
+early-all:
+	$(MAKE) early LEVEL=pss_lane
+	signoff run signoff/pss_top.toml --early build/pss_top/1_synth.v --out $(SIGNOFF_OUT)/pss_top.early -j $(THREADS)
+
+ci: replica-check model-check docs-check bench ci-flow eqcheck early-all
