@@ -6,7 +6,9 @@ The plan was reviewed before any design work by working concrete cases through i
 areas: ordinary operation (O), limits, errors and mode changes (L), and budgets (B). Smaller
 points found on the way are listed as M. The fixed plan was then checked once more against start
 ordering, the lane's outputs and the power feed (R). Every case in the table held against the
-plan, and the plan was fixed for each. The specification states the rules that resulted.
+plan, and the plan was fixed for each. The specification states the rules that resulted. Case O1
+was worked at both correlator widths that meet the throughput target, 3 and 4, and every fix in
+the table holds at the built width of 4.
 
 Top testbench runs are written ``top +test=NAME`` and lane testbench runs ``lane +test=NAME``.
 ``make xcheck`` is the four-state reset simulation and ``make check-floorplan`` the floorplan
@@ -66,7 +68,7 @@ check. Sign-off and placed reports are kept in runs/.
      - ``top +test=short``, in which drain and done are set a few cycles apart and both are read
        back.
    * - L4
-     - Configuration writes in mid-search reached the lanes over about 20 slots, so one offset
+     - Configuration writes in mid-search reached the lanes over at least 30 slots, so one offset
        mixed settings.
      - serious
      - The ``clk`` side keeps a pending copy that becomes active on ``smp_first``, and node 0 takes

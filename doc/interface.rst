@@ -6,8 +6,8 @@ Potenza-PSS interfaces
 32 ranked candidates on its candidate port at the end of every search, and is programmed through
 the register ring. Every top port is on the west edge. Ports on ``clk`` are sampled and change at
 the rising edge of ``clk``, and the ring ports at the rising edge of ``ring_clk``. Register maps,
-frame format, arithmetic and reset behaviour are in the specification, and L is
-the slot length defined there.
+frame format, arithmetic and reset behaviour are in the specification, and L is the slot length
+defined there, 6 cycles in the built design.
 
 .. list-table:: Top ports
    :header-rows: 1
@@ -103,7 +103,7 @@ cycle, and a beat offered while ``s_ready`` is low is not taken.
 
 At the launch of a search ``s_ready`` rises and stays high until the first beat, which becomes
 sample 0 of every lane and carries ``smp_first`` to them. After a beat in cycle c, ``s_ready`` is
-low in cycles c + 1 to c + L - 1 and high again in cycle c + L if the search needs more beats. It
+low in cycles c + 1 to c + 5 and high again in cycle c + 6 if the search needs more beats. It then
 stays high until the next beat, so gaps in ``s_valid`` only lower the rate. A search of N offsets
 takes exactly N + 128 beats. After the last one ``s_ready`` stays low until the next launch, which
 cannot come before the last entry of the drain has been sent. With ``s_valid`` held high, beats
@@ -222,7 +222,7 @@ Requests that meet
      - dropped, lane STATUS bit 0 set
    * - read and write of one bank in the same slot
      - never in the same cycle, and the reads of a slot return every write made to that address
-       before them, including the segment 7 write of the same slot
+       before them, including the write of segment 7 of the offset being read
 
 
 Lane ports

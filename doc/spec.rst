@@ -30,10 +30,12 @@ Lane k serves carrier k/4 and antenna k mod 4.
 
 The correlator width ``CORR_WIDTH`` in rtl/pss_pkg.sv is the number of partial correlations a
 lane forms per cycle. It sets the slot, the L = 24/``CORR_WIDTH`` cycles in which a lane takes
-one sample and delivers the result of one timing offset. The design is built with a width of 3,
-so L = 8 and a lane runs at 140.6 Msps, 4.58 times the 30.72 Msps stream. A width of 4 would
-also meet the target, but a width of 2 gives a 12-cycle slot and misses it. Cycle numbers in
-this document are for a width of 3.
+one sample and delivers the result of one timing offset. The design is built with a width of 4,
+so L = 6 and a lane runs at 187.5 Msps, 6.1 times the 30.72 Msps stream. Widths of 3 and 4 meet
+the target of one offset every 8 cycles, and a width of 2, with its 12-cycle slot, misses it. At
+the first synthesis the lane had 16,551 cells at a width of 3 and 17,298 at a width of 4, the
+eight banks included. The width of 4 comes nearer the 22,000-cell estimate, and the lane still
+stays about 21% under it. Cycle numbers in this document are for a width of 4.
 
 The ports of both levels, their transfer rules and the outcome of requests that meet are given in
 the interface specification.
@@ -92,8 +94,9 @@ For each segment s = 0 to 7 and root r the correlator (``pss_correlator``) forms
    P(s,r) = \sum_{k=0}^{15} x[k]\, \overline{c_r(16s + k)},
    \qquad P_I = \sum (a\,x_I + b\,x_Q), \quad P_Q = \sum (a\,x_Q - b\,x_I),
 
-which is exact in 12 bits signed. The correlator forms one segment a cycle, its three roots
-together, segment 0 first. Each of :math:`P_I` and :math:`P_Q` is then
+which is exact in 12 bits signed. The correlator forms ``CORR_WIDTH`` partials a cycle in the
+order 3s + r, segment 0 root 0 first, so the 24 partials of a window fill the L cycles of the slot
+and the roots of one segment can fall in two cycles. Each of :math:`P_I` and :math:`P_Q` is then
 saturated to 10 bits signed, the range -512 to 511, and stored.
 
 The lane's ``part_shift`` field (CONFIG bits 1:0) is reserved for an ECO after sign-off. In the
@@ -140,8 +143,13 @@ bank outputs at no other time.
 
 Cycles are counted from the cycle in which ``smp_vld`` of sample n is high at the lane pin
 (cycle 0). The sample is in the input register in cycle 1 and in the delay line from cycle 2.
+Partial 3s + r is formed in cycle :math:`2 + \lfloor (3s + r)/\mathrm{CORR\_WIDTH} \rfloor`,
+and the word of segment s is complete in its write holding register three cycles after its root 2
+partial, in cycle :math:`5 + \lfloor (3s + 2)/\mathrm{CORR\_WIDTH} \rfloor`. Bank s is written
+in that cycle, or in the next one where that cycle is a read. Both reads of every bank are in
+cycles 6 and 9 whatever the width.
 
-.. list-table:: Bank schedule of the slot of sample n
+.. list-table:: Bank schedule of the slot of sample n at a width of 4
    :header-rows: 1
 
    * - cycle
@@ -154,27 +162,26 @@ Cycles are counted from the cycle in which ``smp_vld`` of sample n is high at th
      - read A of every bank
      - n mod 128
    * - 7
-     - write banks 1 and 2
+     - write banks 1, 2 and 3
      - (n - 15 - 16s) mod 128
    * - 8
-     - write bank 3
+     - write bank 4
      - as above
    * - 9
      - read B of every bank
      - n mod 128
    * - 10
-     - write banks 4 and 5
+     - write banks 5, 6 and 7
      - (n - 15 - 16s) mod 128
-   * - 11, 12
-     - write bank 6, 7
-     - as above
 
-Each bank is written once and read twice per slot, and it is accessed at most once a cycle. The
-write of segment 7 of offset n - 128 is made in cycle 12 of the previous sample's slot, at the
-latest cycle 4 of this one, so both reads see it. Accepted samples are at least L cycles apart,
-so the reads of one slot never meet a write from another slot, whatever the gaps between
-samples. The read register holds the pass A words in cycles 8 to 10 and the pass B words from
-cycle 11 until the next slot's read.
+Each bank is written once and read twice per slot, and it is accessed at most once a cycle. Every
+access of a slot falls in cycles 5 to 10, within L - 1 cycles, and accepted samples are at least
+L cycles apart, so the accesses of two slots never meet, whatever the gaps between samples. At
+the full rate, cycles 6 to 10 of one slot are cycles 0 to 4 of the next. The write of segment 7
+of offset n - 128 is made in cycle 10 of the previous sample's slot, at the latest cycle 4 of this
+one, so both reads see it. The read register holds the pass A words in cycles 8 to 10 and the
+pass B words from cycle 11 until the next slot's pass A words replace them, at the end of cycle 13
+at the earliest.
 
 
 Rotation and DFT
@@ -282,7 +289,9 @@ to 16 bits unsigned. ``pss_result`` sends the six beats of an offset on consecut
      - 2
 
 The first beat of offset n - 128 is at the lane's result pins in cycle 19, counted from the
-``smp_vld`` of sample n as in the bank schedule, and this latency is the same in all lanes.
+``smp_vld`` of sample n as in the bank schedule, and this latency is the same in all lanes. The
+six beats take cycles 19 to 24, so at the full rate of one sample per slot the beats of
+consecutive offsets follow without a gap and ``res_vld`` stays high.
 Results exist only for n >= 128, so the first follows the 129th sample after reset or
 ``smp_first``. ``res_data`` is unspecified while ``res_vld`` is low.
 
@@ -336,7 +345,8 @@ A search runs in four phases:
    bit 4. The search is launched only when that frame has come back round the ring to the
    spine's return stage, so that every frame ahead of it has passed every lane, and then in the
    first ``clk`` cycle in which all eight ``cfg_ready`` are high. The search length N is the value
-   SEARCH_LEN holds when the START frame reaches the return stage. At launch the lists and the
+   SEARCH_LEN holds when node 0 accepts the START, so a later write of SEARCH_LEN reaches only
+   the next search. At launch the lists and the
    offset count are cleared and ``s_ready`` rises. STATUS bit 0 is set when the first beat is
    accepted.
 2. Fill. The first 128 beats fill the banks and give no results.
