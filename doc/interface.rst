@@ -171,8 +171,8 @@ A search is run from the ring in this order:
 
 A CONFIG write in mid-search is stored at once, reads back at once and drops the lane's
 ``cfg_ready`` until it has crossed into ``clk``, but the lane uses the new value only from the
-next ``smp_first``. Node 0 takes the search length when the START frame returns, so a SEARCH_LEN
-write in mid-search applies to the next search.
+next ``smp_first``. Node 0 takes the search length when it accepts the START, so a SEARCH_LEN write
+sent after the START, in mid-search or before, applies to the next search.
 
 
 Requests that meet
