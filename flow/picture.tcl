@@ -4,5 +4,6 @@ foreach lef $::env(FLOW_LEFS) {
 }
 read_def $build/$::env(FLOW_PLACED_STAGE).def
 
-# one display option a call: the power straps go, the ground straps stay as a scale
-save_image -width 700 -display_option {Nets/Power false} $build/reports/$::env(FLOW_LEVEL)_placed.png
+# one display option a call; the supply straps go, since they hide the cells
+save_image -width 600 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  $build/reports/$::env(FLOW_LEVEL)_placed.png
