@@ -54,6 +54,14 @@ module pss_collect (
 
   // capture at the lane pins, then one stage to the summing register;
   // both stages exist for every lane so that all four arrive together
+  // the assertions wait for a first reset, since the state before it is arbitrary
+  logic reset_seen_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      reset_seen_q <= 1'b1;
+  end
+
   for (genvar k = 0; k < LANES; k++) begin : g_lane
     logic [127:0] capture_q;
     logic [127:0] carry_q;
@@ -83,7 +91,7 @@ module pss_collect (
     assign carry_data[k] = carry_q;
 
     // a result leaves the lane in cycle 0 and is summed at the end of cycle 2
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) sum_vld_q == $past(res_vld[k], 3))
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_seen_q !== 1'b1) sum_vld_q == $past(res_vld[k], 3))
       else $error("lane %0d result missed the summing register", k);
   end
 
@@ -215,10 +223,10 @@ module pss_collect (
   assign cand_f = best_f_q;
 
   // the four lanes of a carrier run in lockstep
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) res_vld == '0 || res_vld == '1)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_seen_q !== 1'b1) res_vld == '0 || res_vld == '1)
     else $error("lane results out of step");
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) res_sop == '0 || res_sop == '1)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_seen_q !== 1'b1) res_sop == '0 || res_sop == '1)
     else $error("lane packet starts out of step");
 
 endmodule
