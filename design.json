@@ -73,6 +73,7 @@
   "spec": "doc/spec.rst",
   "model": "model/pss_model_pkg.sv",
   "macros": [
+    "pss_lane",
     "fakeram7_128x64"
   ],
   "platform": "asap7",
