@@ -141,6 +141,11 @@ cycles, and the testbench's bank model (tb/fakeram7_128x64.sv) drives X there. T
 registers the eight read words (480 bits) at the end of the cycle after each read and uses the
 bank outputs at no other time.
 
+The wrapper ``pss_sram_128x64`` stores the word rotated by four bits, so the zero bits 63:60 sit
+on the macro's ``wd_in[3:0]`` and ``rd_out[3:0]``. Nothing then reads ``rd_out[0]``, whose pin lies
+48 nm from the edge where the next bank of the column abuts, and which no wire can reach without
+breaking M4 spacing to that bank's pins.
+
 Cycles are counted from the cycle in which ``smp_vld`` of sample n is high at the lane pin
 (cycle 0). The sample is in the input register in cycle 1 and in the delay line from cycle 2.
 Partial 3s + r is formed in cycle :math:`2 + \lfloor (3s + r)/\mathrm{CORR\_WIDTH} \rfloor`,
