@@ -212,12 +212,16 @@ module pss_lane_ctrl (
   assign beat_pass = beat_pass_q;
   assign beat_sop = beat_q[0] & ~beat_pass_q;
 
-  // the assertions wait for a first reset, since the state before it is arbitrary
-  logic reset_seen_q;
+  // the assertions wait for a first reset, since the state before it is arbitrary; a 16-bit
+  // pattern rather than a flag, so that a random or all-ones start state arms them with odds of
+  // one in 65,536 only
+  localparam logic [15:0] ARMED = 16'h5a3c;
+
+  logic [15:0] reset_seen_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
-      reset_seen_q <= 1'b1;
+      reset_seen_q <= ARMED;
   end
 
   // bank schedule checks
@@ -231,17 +235,17 @@ module pss_lane_ctrl (
   for (genvar s = 0; s < 8; s++) begin : g_check
     localparam int WRITE_DELAY = write_phase(s) + 1;
 
-    bank_one_access: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_seen_q !== 1'b1) !(write_req[s] && read_req));
+    bank_one_access: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_seen_q !== ARMED) !(write_req[s] && read_req));
 
-    read_captured: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_seen_q !== 1'b1) (ce_q[s] && !we_q[s]) |=> capture_q);
+    read_captured: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_seen_q !== ARMED) (ce_q[s] && !we_q[s]) |=> capture_q);
 
-    capture_after_read: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_seen_q !== 1'b1) capture_q |-> $past(ce_q[s] && !we_q[s]));
+    capture_after_read: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_seen_q !== ARMED) capture_q |-> $past(ce_q[s] && !we_q[s]));
 
     // each accepted sample gives exactly one write of every bank
-    write_per_sample: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_seen_q !== 1'b1) (ce_q[s] && we_q[s]) == $past(accept, WRITE_DELAY));
+    write_per_sample: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_seen_q !== ARMED) (ce_q[s] && we_q[s]) == $past(accept, WRITE_DELAY));
   end
 
   // the last write of bank 7 before a read is segment 7 of the offset read
-  read_after_segment7: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_seen_q !== 1'b1) (ce_q[7] && !we_q[7]) |-> (addr_q[7] == seg7_addr_q));
+  read_after_segment7: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_seen_q !== ARMED) (ce_q[7] && !we_q[7]) |-> (addr_q[7] == seg7_addr_q));
 
 endmodule
