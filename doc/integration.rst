@@ -63,11 +63,10 @@ Power
 =====
 
 The block's supply pins are its M9 power straps, with M8 below them, and its signals use M1 to
-M7. The block
-uses the whole 3% static drop of each rail internally, so the chip must hold the supply at the
+M7. The block uses the whole 3% static drop of each rail internally, so the chip must hold the supply at the
 bumps. It is fed from bumps at most 50 um apart on each rail, each bump reaching the block as
-points along the M9 straps under its pad. The bump positions are produced from that rule by the
-top's power-grid step and are delivered with the LEF view.
+points along the M9 straps under its pad. The bump positions follow from that rule in
+flow/bumps.tcl, which the top's power-grid step runs, and are listed in flow/bumps.toml.
 
 Hand-off views
 ==============
