@@ -163,3 +163,80 @@ clean-level:
 	rm -rf $(BUILD)
 
 include ci.mk
+
+# clock tree, routing, finishing and hand-off views of the lane
+
+ifeq ($(LEVEL),pss_lane)
+
+# clock tree: LVT buffers, and banks clocked ahead of the registers by the lead through about
+# 90 ps of buffer and wire at SS
+export FLOW_CTS_BUFFERS := 4 8 12f
+export FLOW_BANK_CLOCK_LEAD := 80
+export FLOW_BANK_CLOCK_BUFFER := BUFx8_ASAP7_75t_L
+export FLOW_BANK_CLOCK_DELAY := 90
+export FLOW_SETUP_MARGIN := 10
+export FLOW_HOLD_MARGIN := 10
+
+# routing, fill and layout
+export FLOW_ROUTING_ADJUSTMENT := 0.25
+export FLOW_FILL_CELLS := $(foreach tag,$(VT_TAGS),FILLER_ASAP7_75t_$(tag) FILLERxp5_ASAP7_75t_$(tag))
+export FLOW_GDS := $(foreach tag,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+export FLOW_GDS_EMPTY := $(BANK_MASTER)
+
+endif
+
+CTS_TCL ?= flow/cts.tcl
+ROUTE_TCL ?= flow/route.tcl
+FINISH_TCL ?= flow/finish.tcl
+PYTHON_EXE ?= python3
+FINAL := $(BUILD)/6_final
+VIEWS := $(BUILD)/views
+VIEWS_SOURCE ?= 6_final
+export FLOW_LIBS_TYPICAL := $(strip $(call cell_libs,TT) $(MACRO_LIB))
+export FLOW_VIEWS_SDC := constraints/$(LEVEL)_views.sdc
+
+.PHONY: cts route finish views gds signoff-lane routed-picture
+
+cts: $(PLACED_TARGET)
+	@$(STAGE) 4_cts $(LOGS)/4_cts.log \
+	  "$(PLACED).odb $(STAGE_TCL) flow/stage_report.tcl $(CTS_TCL)" \
+	  "$(BUILD)/4_cts.odb $(BUILD)/4_cts.def" $(LAYOUT) $(CTS_TCL)
+
+route: cts
+	@$(STAGE) 5_route $(LOGS)/5_route.log \
+	  "$(BUILD)/4_cts.odb $(STAGE_TCL) flow/stage_report.tcl $(ROUTE_TCL)" \
+	  "$(BUILD)/5_route.odb $(BUILD)/5_route.def" $(LAYOUT) $(ROUTE_TCL)
+
+finish: route
+	@$(STAGE) 6_finish $(LOGS)/6_finish.log \
+	  "$(BUILD)/5_route.odb $(STAGE_TCL) flow/stage_report.tcl $(FINISH_TCL)" \
+	  "$(FINAL).odb $(FINAL).def $(FINAL).v" $(LAYOUT) $(FINISH_TCL)
+
+# views of the finished lane, or of an earlier stage with VIEWS_SOURCE=4_cts; each corner in a
+# session of its own
+VIEWS_SPEF = $(if $(filter 4_%,$(VIEWS_SOURCE)),,$(VIEWS)/$(LEVEL)_$(1).spef)
+VIEWS_INPUTS := $(BUILD)/$(VIEWS_SOURCE).odb flow/common.tcl flow/views.tcl $(SDC_FILES)
+
+views: $(if $(filter 4_%,$(VIEWS_SOURCE)),cts,finish)
+	@$(STAGE) 7_views_ss $(LOGS)/7_views_ss.log "$(VIEWS_INPUTS)" \
+	  "$(VIEWS)/$(LEVEL)_ss.lib $(VIEWS)/$(LEVEL).lef $(VIEWS)/$(LEVEL).v $(call VIEWS_SPEF,ss)" \
+	  env VIEWS_CORNER=ss VIEWS_SOURCE=$(VIEWS_SOURCE) $(LAYOUT) flow/views.tcl
+	@$(STAGE) 7_views_tt $(LOGS)/7_views_tt.log "$(VIEWS_INPUTS)" \
+	  "$(VIEWS)/$(LEVEL)_tt.lib $(call VIEWS_SPEF,tt)" \
+	  env VIEWS_CORNER=tt VIEWS_SOURCE=$(VIEWS_SOURCE) $(LAYOUT) flow/views.tcl
+	@$(STAGE) 7_views_ff $(LOGS)/7_views_ff.log "$(VIEWS_INPUTS)" \
+	  "$(VIEWS)/$(LEVEL)_ff.lib $(call VIEWS_SPEF,ff)" \
+	  env VIEWS_CORNER=ff VIEWS_SOURCE=$(VIEWS_SOURCE) $(LAYOUT) flow/views.tcl
+
+gds: finish
+	@$(STAGE) 7_gds $(LOGS)/7_gds.log "$(FINAL).def flow/gds.py" "$(VIEWS)/$(LEVEL).gds" \
+	  $(PYTHON_EXE) flow/gds.py $(FINAL).def $(VIEWS)/$(LEVEL).gds $(LEVEL)
+
+signoff-lane: views gds
+	signoff run signoff/$(LEVEL).toml --out build/signoff/$(LEVEL) -j $(THREADS)
+
+routed-picture: finish
+	@$(STAGE) 6_picture $(LOGS)/6_picture.log "$(FINAL).def flow/routed_picture.tcl" \
+	  "$(REPORTS)/$(LEVEL)_routed.png" $(PICTURE) flow/routed_picture.tcl
+
+include checks.mk

@@ -1,9 +1,11 @@
-include = "signoff/pss_lane.limits.toml"
+# the only supply feeds are the top's M7 stubs on the M6 straps
+include = ["signoff/pss_lane.limits.toml", "flow/power_stubs.toml"]
 design = "designs/pss_lane.json"
 
 [files]
 synth = "build/pss_lane/1_synth.v"
-def = "build/pss_lane/3_4_spares.def"
+def = "build/pss_lane/6_final.def"
+gds = "build/pss_lane/views/pss_lane.gds"
 
 [[mode]]
 name = "func"
@@ -31,3 +33,20 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and stitched by location after placement"
+
+# clock domain crossings between clk and ring_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.cfg_ack_q", "u_regs.cfg_in_sync_q", "u_regs.cfg_req_q", "u_regs.status_ack_q", "u_regs.status_req_q"]
+reason = "request, acknowledge and reset-state flags of the configuration and status handshakes, each through its own pss_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n_q"]
+reason = "the registered clk reset reaches the ring_clk side only through u_regs.u_sync_clk_reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.shift_hold_q"]
+to = ["u_regs.shift_pend_q"]
+reason = "held configuration, taken on the clk side only after the synchronized request from u_regs.u_sync_cfg_req"
