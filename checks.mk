@@ -4,7 +4,7 @@ endif
 
 CHECKS := build/checks
 CHECKS_MAKE = $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory
-CHECK_NAMES := scan-shift flat-timing vt-share clock-report result-latency xcheck
+CHECK_NAMES := scan-shift flat-timing vt-share clock-report result-latency xcheck gate-workload
 CHECK_MODES := func shift
 CHECK_CORNERS := ss ff
 CHECK_LANE_BUILD ?= build/pss_lane
@@ -224,3 +224,24 @@ check-xcheck:
 	@cat $(CHECKS)/xcheck.txt; grep -q '^PASS' $(CHECKS)/xcheck.txt
 
 xcheck: check-xcheck
+
+# the lane bench's workload on the lane's final netlist, kit cell models, four states from all X
+GATE_WORKLOAD_NETLIST ?= $(CHECK_LANE_BUILD)/6_final.v
+GATE_WORKLOAD_SOURCES := rtl/pss_pkg.sv rtl/pss_replica_pkg.sv model/pss_model_pkg.sv tb/pss_tb_pkg.sv tb/pss_lane_tb.sv
+GATE_WORKLOAD = python3 -B checks/gate_workload.py --top pss_lane --bench pss_lane_tb --cells $(CELL_MODELS) \
+  --model tb/cells/ICGx1_ASAP7_75t_R.sv --model tb/fakeram7_128x64.sv \
+  $(addprefix --source ,$(GATE_WORKLOAD_SOURCES)) --plusarg +test=workload --hold scan_en \
+  --simulate '$(call SIMULATE_NETLIST,{files},{top})'
+
+check-gate-workload:
+	@rm -rf $(CHECKS)/gate_workload $(CHECKS)/gate_workload.txt; mkdir -p $(CHECKS)/gate_workload
+	@$(call run_part,$(GATE_WORKLOAD) --netlist $(GATE_WORKLOAD_NETLIST) --out $(CHECKS)/gate_workload \
+	  --result $(CHECKS)/gate_workload.txt,$(CHECKS)/gate_workload.txt)
+	@cat $(CHECKS)/gate_workload.txt; grep -q '^PASS' $(CHECKS)/gate_workload.txt
+
+bad-gate-workload:
+	@rm -rf $(CHECKS)/bad/gate_workload; mkdir -p $(CHECKS)/bad/gate_workload
+	python3 -B tests/cases/flop_data_low.py $(GATE_WORKLOAD_NETLIST) $(CHECKS)/bad/gate_workload/stuck.v --top pss_lane
+	@$(call run_part,$(GATE_WORKLOAD) --netlist $(CHECKS)/bad/gate_workload/stuck.v --out $(CHECKS)/bad/gate_workload/stuck \
+	  --result $(CHECKS)/bad/gate_workload/stuck.txt,$(CHECKS)/bad/gate_workload/stuck.txt)
+	@$(call expect_fail,$(CHECKS)/bad/gate_workload/stuck.txt)
