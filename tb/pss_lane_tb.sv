@@ -743,11 +743,11 @@ module pss_lane_tb;
     int beat;
 
     if (clk_count >= clk_judge_from) begin
-      if ($isunknown(res_vld) || $isunknown(cfg_ready)) begin
-        env.fail($sformatf("res_vld %b or cfg_ready %b unknown", res_vld, cfg_ready));
+      if ($isunknown({res_vld, res_sop, cfg_ready})) begin
+        env.fail($sformatf("res_vld %b, res_sop %b or cfg_ready %b unknown", res_vld, res_sop, cfg_ready));
       end
-      else if (rst_n === 1'b0 && (res_vld || cfg_ready)) begin
-        env.fail("res_vld or cfg_ready high in reset");
+      else if (rst_n === 1'b0 && (res_vld || res_sop || cfg_ready)) begin
+        env.fail("res_vld, res_sop or cfg_ready high in reset");
       end
       else if (due_beats.size() > 0 && clk_count >= due_edge[0]) begin
         beat = int'(clk_count - due_edge[0]);
@@ -765,8 +765,8 @@ module pss_lane_tb;
           results_checked++;
         end
       end
-      else if (res_vld) begin
-        env.fail($sformatf("res_vld with no result due (sop %b)", res_sop));
+      else if (res_vld || res_sop) begin
+        env.fail($sformatf("res_vld %b res_sop %b with no result due", res_vld, res_sop));
       end
     end
   end
