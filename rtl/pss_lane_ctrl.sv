@@ -212,15 +212,17 @@ module pss_lane_ctrl (
   assign beat_pass = beat_pass_q;
   assign beat_sop = beat_q[0] & ~beat_pass_q;
 
-  // the assertions wait for a first reset, since the state before it is arbitrary; a 16-bit
-  // pattern rather than a flag, so that a random or all-ones start state arms them with odds of
-  // one in 65,536 only
+  // The assertions wait for a first reset of 16 cycles or more, since the state before it is
+  // arbitrary and a shorter one need not clear the gated registers. The flag is a 16-bit
+  // pattern, so that a random or all-ones start state arms them with odds of one in 65,536.
   localparam logic [15:0] ARMED = 16'h5a3c;
 
+  logic [15:0] reset_history_q;
   logic [15:0] reset_seen_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    reset_history_q <= {reset_history_q[14:0], !rst_n};
+    if (&reset_history_q && !rst_n)
       reset_seen_q <= ARMED;
   end
 
