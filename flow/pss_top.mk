@@ -4,11 +4,12 @@
 TOP := pss_top
 LANE := pss_lane
 
-.PHONY: top top-views bumps power-stubs check-sources
+.PHONY: top top-views bumps power-stubs check-sources top-cts top-route top-finish top-gds top-picture \
+        top-layout top-signoff
 
 ifneq ($(LEVEL),$(TOP))
 
-top power-stubs:
+top power-stubs top-layout top-signoff:
 	$(MAKE) LEVEL=$(TOP) $@
 
 else
@@ -113,5 +114,48 @@ check-sources: pdn
 	  $(LAYOUT) flow/top_lane_sources.tcl > $(LOGS)/check_sources.log
 	cmp flow/power_stubs.toml $(BUILD)/power_stubs.toml
 	cmp flow/bumps.toml $(BUILD)/bumps.toml
+
+# clock tree, routing, fill and layout of the top; the lane figures of the stage reports come
+# from stage_report.tcl, which takes the lanes as its macros
+export FLOW_CTS_BUFFERS := 4 8 12f
+export FLOW_CTS_OPTIONS ?=
+export FLOW_SETUP_MARGIN := 10
+export FLOW_HOLD_MARGIN := 10
+export FLOW_BANK_MASTER := $(LANE)
+export FLOW_LANE_LIB_SLOW := $(LANE_LIB_SLOW)
+export FLOW_LANE_LIB_FAST := $(LANE_LIB_FAST)
+export FLOW_ROUTING_ADJUSTMENT := 0.25
+export FLOW_FILL_CELLS := $(foreach tag,$(VT_TAGS),FILLER_ASAP7_75t_$(tag) FILLERxp5_ASAP7_75t_$(tag))
+
+# the layout takes the lane's own GDS, so it stops while the lane has none
+LANE_GDS := $(LANE_VIEWS)/$(LANE).gds
+export FLOW_GDS := $(foreach tag,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds) $(LANE_GDS)
+export FLOW_GDS_EMPTY := $(BANK_MASTER)
+TOP_STAGE_TCL = $(STAGE_TCL) flow/stage_report.tcl flow/top_insertion.tcl
+
+top-cts: $(PLACED_TARGET)
+	@$(STAGE) 4_cts $(LOGS)/4_cts.log "$(PLACED).odb $(TOP_STAGE_TCL) flow/top_cts.tcl" \
+	  "$(BUILD)/4_cts.odb $(BUILD)/4_cts.def" $(LAYOUT) flow/top_cts.tcl
+
+top-route: top-cts
+	@$(STAGE) 5_route $(LOGS)/5_route.log "$(BUILD)/4_cts.odb $(TOP_STAGE_TCL) flow/top_route.tcl" \
+	  "$(BUILD)/5_route.odb $(BUILD)/5_route.def" $(LAYOUT) flow/top_route.tcl
+
+top-finish: top-route
+	@$(STAGE) 6_finish $(LOGS)/6_finish.log "$(BUILD)/5_route.odb $(TOP_STAGE_TCL) flow/finish.tcl" \
+	  "$(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v" $(LAYOUT) flow/finish.tcl
+
+top-gds: top-finish
+	@$(STAGE) 7_gds $(LOGS)/7_gds.log "$(BUILD)/6_final.def flow/gds.py $(LANE_GDS)" "$(BUILD)/6_final.gds" \
+	  $(or $(PYTHON_EXE),python3) flow/gds.py $(BUILD)/6_final.def $(BUILD)/6_final.gds $(TOP)
+
+top-picture: top-finish
+	@$(STAGE) 7_picture $(LOGS)/7_picture.log "$(BUILD)/6_final.def flow/top_routed_picture.tcl" \
+	  "$(REPORTS)/$(TOP)_routed.png" $(PICTURE) flow/top_routed_picture.tcl
+
+top-layout: top-gds top-picture
+
+top-signoff: top-layout
+	signoff run signoff/$(TOP).toml --out build/signoff/$(TOP) -j $(THREADS)
 
 endif

@@ -45,7 +45,8 @@ add_pdn_stripe -grid top -layer M9 -width $m9_width -spacing [expr {$m9_pitch / 
 
 # pdngen's default cuts on V6 and V8 stand closer than the rules allow
 add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M7} -cut_pitch 0.078
+# six cuts at most across each stack, so that the M5 pad stays under the 480 nm width limit
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch 0.078 -max_columns 6
 add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 

@@ -3,7 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/pss_top/1_synth.v"
-def = "build/pss_top/3_3_place.def"
+def = "build/pss_top/6_final.def"
+gds = "build/pss_top/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -15,8 +16,9 @@ sdc = ["constraints/pss_top_shift.sdc"]
 
 [[macro]]
 name = "pss_lane"
-lef = "build/pss_top/lane/pss_lane.lef"
-lib = { slow = "build/pss_top/lane/pss_lane_slow.lib", typical = "build/pss_top/lane/pss_lane_typical.lib", fast = "build/pss_top/lane/pss_lane_fast.lib" }
+lef = "build/pss_lane/views/pss_lane.lef"
+gds = "build/pss_lane/views/pss_lane.gds"
+lib = { slow = "build/pss_lane/views/pss_lane_ss.lib", typical = "build/pss_lane/views/pss_lane_tt.lib", fast = "build/pss_lane/views/pss_lane_ff.lib" }
 
 [[macro]]
 name = "fakeram7_128x64"
@@ -56,9 +58,53 @@ output_ns = [0.0, 8.0]
 
 [power]
 mode = "func"
+# each lane at its planned 25 mW until the lane's own run measures its power
+macro_mw.pss_lane = 25.0
 
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and stitched by location after placement"
+
+# clock domain crossings of the spine; the lanes check their own
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_rstgen.u_clk_reset_sync.sync_q"]
+reason = "asynchronous reset port, two-stage synchronizer on clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_rstgen.u_ring_reset_sync.sync_q"]
+reason = "asynchronous reset port, two-stage synchronizer on ring_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_rstgen.clk_dist_q", "u_rstgen.ring_dist_q"]
+reason = "each domain's distributed reset, synchronized into the other domain so that a crossing knows when its far side is in reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ingress.busy_q", "u_ring_spine.cfg_ready_q", "u_ring_spine.launch_req_q", "u_ring_spine.status_req_q", "u_ring_spine.status_seen_q", "u_ring_spine.taken_q"]
+reason = "single flags, each held until the far side acknowledges it, into two-stage synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_spine.launch_len_q"]
+to = ["u_ingress.beats_left_q", "u_ingress.last_offset_q"]
+reason = "search length held while the launch request crosses, loaded on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_spine.status_data_q"]
+to = ["u_ring_spine.done_seen_q", "u_ring_spine.drain_seen_q"]
+reason = "status bits held while the status request crosses, taken on the synchronized request"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_lane*.scan_in"]
+modes = ["func"]
+reason = "the lanes' scan inputs reach only SI pins, which scan_en = 0 deselects in func, and the shift mode times them on the shift clock"
