@@ -78,6 +78,7 @@ endif
 
 # stage scripts and the placed database, which another level's settings may replace
 FLOORPLAN_TCL ?= flow/floorplan.tcl
+PICTURE_TCL ?= flow/picture.tcl
 PDN_TCL ?= flow/pdn.tcl
 REPORTS_TCL ?= flow/reports.tcl
 CHECK_FLOORPLAN_TCL ?= flow/check_floorplan.tcl
@@ -94,7 +95,7 @@ PLACED := $(BUILD)/$(FLOW_PLACED_STAGE)
         check-floorplan ci-flow early flow-env clean-level
 
 synth:
-	@$(STAGE) 1_synth $(LOGS)/1_synth.log "$(RTL) $(SDC_FILES) $(SYNTH_SCRIPT)" \
+	@$(STAGE) 1_synth $(LOGS)/1_synth.log "$(RTL) $(SDC_FILES) $(SYNTH_SCRIPT) $(SYNTH_INPUTS)" \
 	  "$(SYNTH_NETLIST)" $(SYNTHESIZE)
 
 floorplan: synth
@@ -141,7 +142,7 @@ reports: $(PLACED_TARGET)
 
 picture: $(PLACED_TARGET)
 	@$(STAGE) 3_6_picture $(LOGS)/3_6_picture.log \
-	  "$(PLACED).def flow/picture.tcl" "$(REPORTS)/$(LEVEL)_placed.png" $(PICTURE) flow/picture.tcl
+	  "$(PLACED).def $(PICTURE_TCL)" "$(REPORTS)/$(LEVEL)_placed.png" $(PICTURE) $(PICTURE_TCL)
 
 check-floorplan: $(PLACED_TARGET)
 	@$(STAGE) 3_7_check_floorplan $(LOGS)/3_7_check_floorplan.log \
