@@ -16,7 +16,7 @@ model-check:
 	grep -q "^0*[1-9][0-9]* passed, 0 failed" build/model/run.log
 
 docs-check:
-	for file in doc/*.rst model/README.rst tools/README.rst; do \
+	for file in doc/*.rst runs/*.rst model/README.rst tools/README.rst checks/README.rst; do \
 	  python3 -m docutils --halt=warning $$file /dev/null || exit 1; done
 
 bench:
@@ -31,6 +31,7 @@ mutants:
 
 early-all:
 	$(MAKE) early LEVEL=pss_lane
+	$(MAKE) synth LEVEL=pss_top
 	signoff run signoff/pss_top.toml --early build/pss_top/1_synth.v --out $(SIGNOFF_OUT)/pss_top.early -j $(THREADS)
 
-ci: replica-check model-check docs-check bench ci-flow eqcheck early-all
+ci: replica-check model-check docs-check bench mutants ci-flow eqcheck early-all

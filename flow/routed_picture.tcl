@@ -5,5 +5,5 @@ foreach lef $::env(FLOW_LEFS) {
 read_def $build/6_final.def
 
 # supply nets hidden, so that the signal routing and the bank columns show
-save_image -width 900 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+save_image -width 480 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   $build/reports/$::env(FLOW_LEVEL)_routed.png
