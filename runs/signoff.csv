@@ -1,0 +1,14 @@
+name,figure,value
+pss_lane,bench_cycles_per_offset,6
+pss_lane,cell_area_um2,3249.4
+pss_lane,core_area_um2,7371.65
+pss_lane,die_area_um2,10535
+pss_lane,excepted_endpoints,48
+pss_lane,exceptions,7
+pss_lane,hold_slack_ns,0.009793
+pss_lane,max_delays_ns,10.8888
+pss_lane,period_ns,0.8888
+pss_lane,setup_slack_ns,0.035146
+pss_lane,synth_cells,17290
+pss_lane,timed_endpoints,19758
+pss_lane,wire_length_um,105546
