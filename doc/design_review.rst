@@ -150,5 +150,7 @@ check. Sign-off and placed reports are kept in runs/.
      - serious
      - The stub positions are fixed in the specification. The top builds its stubs there and the
        lane's run is fed only there.
-     - Not built yet. The lane's IR-drop run with sources at the stub positions, and
-       ``make check-floorplan`` on the top's stubs.
+     - Built. flow/power_stubs.tcl gives the positions to both levels, the top's floorplan
+       check counts every stub landing on its lane strap, and the lane's sign-off takes its IR
+       sources only there. That IR run is still open, because the sign-off command's gate-level
+       simulation blocks its power figure (signoff/pending).

@@ -2,8 +2,8 @@
 r06: first whole sign-off of the top
 ====================================
 
-The top was routed on the r04 lane views (commit 6bab199 flow, spine RTL as of a723d99) and
-signed off whole in 105 minutes, 75 of them in DRC over 223 of the die's 1,113 windows.
+The top was routed on the r04 lane views, with the scripts of commit 6bab199 but the grid before
+that commit's change to the M2-M7 via stacks, and signed off whole in 105 minutes, 75 of them in DRC over 223 of the die's 1,113 windows.
 
 .. list-table::
    :header-rows: 1

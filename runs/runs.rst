@@ -49,3 +49,43 @@ cell area without taps, in um². A run's record is the .rst file named in the fi
      - 0
      - not routed
      - 3,139
+   * - `r04 <r04_lane_routed.rst>`_
+     - 773c859
+     - lane
+     - routed, whole sign-off FAIL (routing)
+     - +28.5
+     - 0
+     - +7.5
+     - 0
+     - 6
+     - 3,253.5
+   * - `r05 <r04_lane_routed.rst>`_
+     - fad4b12
+     - lane
+     - routed, whole sign-off OPEN (tool items)
+     - +35.1
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 3,249.4
+   * - `r06 <r06_top_signoff.rst>`_
+     - 6bab199
+     - top on r04 views
+     - routed, whole sign-off FAIL
+     - +41.9
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 3,693.2
+   * - `r07 <r07_top_routed.rst>`_
+     - 6bab199
+     - top on r05 views
+     - routed, sign-off without drc and mutants
+     - R7S
+     - 0
+     - R7H
+     - 0
+     - R7D
+     - R7A
