@@ -76,16 +76,16 @@ cell area without taps, in um². A run's record is the .rst file named in the fi
      - +41.9
      - 0
      - +8.6
-     - 0
+     - 488 tracks
      - 0
      - 3,693.2
    * - `r07 <r07_top_routed.rst>`_
      - 6bab199
      - top on r05 views
-     - routed, sign-off without drc and mutants
-     - R7S
+     - routed, sign-off PARTIAL without drc and mutants
+     - +30.6
      - 0
-     - R7H
-     - 0
-     - R7D
-     - R7A
+     - +9.4
+     - 1 track
+     - 0 router markers
+     - 3,639.4

@@ -12,3 +12,17 @@ pss_lane,setup_slack_ns,0.035146
 pss_lane,synth_cells,17290
 pss_lane,timed_endpoints,19758
 pss_lane,wire_length_um,105546
+pss_top,bench_cycles_per_offset,6
+pss_top,cell_area_um2,3639.37
+pss_top,core_area_um2,108180
+pss_top,die_area_um2,108641
+pss_top,excepted_endpoints,352
+pss_top,exceptions,20
+pss_top,hold_slack_ns,0.009356
+pss_top,max_delays_ns,0.8888
+pss_top,period_ns,0.8888
+pss_top,power_mw,203.695
+pss_top,setup_slack_ns,0.030637
+pss_top,synth_cells,15433
+pss_top,timed_endpoints,22100
+pss_top,wire_length_um,362394
