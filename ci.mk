@@ -21,7 +21,7 @@ docs-check:
 
 bench:
 	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml --only lock,design,bench --out $(SIGNOFF_OUT)/$$level.bench -j $(THREADS) || exit 1; \
+	  signoff run signoff/$$level.toml --only lock,design,bench,coverage --out $(SIGNOFF_OUT)/$$level.bench -j $(THREADS) || exit 1; \
 	done
 
 mutants:

@@ -59,6 +59,6 @@ The test command, which CI runs, is
     make ci
 
 It checks the replica table and the reference model, builds the documents, runs both benches
-and the mutation check through `signoff run --only`, takes the lane through global placement
+with coverage and the mutation check through `signoff run --only`, takes the lane through global placement
 with its floorplan and scan check, proves that netlist equal to the RTL, and runs the early
 sign-off of each level.
