@@ -748,7 +748,9 @@ is placed R0 and the west column mirrored (MY), so that every bank's pins face t
 core width is set at the first synthesis for 54% utilization (cells, taps and macros over the
 core). The 2,889 um² of macros and an estimated 3,000 um² of cells give (2,889 + 3,000) / 0.54 /
 86.4 = 126 um, or 1.46:1. If the cell area puts the width outside 1.4 to 1.6 times the height,
-the bank arrangement is redesigned before layout.
+the bank arrangement is redesigned before layout. At the first synthesis of the built width the
+standard cells took 2,733 um², which gives a core of 120.96 um (1.40:1), so the two columns were
+kept.
 
 The spine-facing edge is the lane's south edge, and every lane port is placed on it, in a single
 pin order file in flow/ used by both levels. The correlator sits in the middle, away from the
@@ -763,7 +765,10 @@ Top
 The top is about 2.5:1. Lanes 0 to 3 stand west to east above the spine in R0, and lanes 4 to 7
 west to east below it in MX, so every lane's ports face the spine and keep the same west to east
 order. Channels between lanes are at most 12 um. With 126 um lanes the core is 4 x 126 + 3 x 12 =
-541 um wide, and 2.5:1 leaves a spine about 44 um tall between the two rows of 86.4 um.
+541 um wide, and 2.5:1 leaves a spine about 44 um tall between the two rows of 86.4 um. The
+lanes as built are 120.96 um wide (121.0 um with their margin), so the die is 521.2 by 208.4 um
+with channels of 11.88 um, and the spine is 34.0 um tall. It still offers 1,239 M4 and M6 tracks
+across its widest cut against about 810 wires.
 
 Over the lanes the top routes only on M7, which is vertical, so every horizontal top wire runs in
 the spine. The collectors and peak lists sit between lane columns 1 and 2, ``u_collect0`` in the
@@ -778,8 +783,9 @@ Power
 =====
 
 Lanes route signals and power on M1 to M6, with their power pins on M6 straps, which run east to
-west. The top routes signals on M1 to M7 and power on M8 and M9 only, with M7 stubs down to the
-lanes' straps. The 3% static drop of each rail is shared as 0.5% in the lane and 2.5% at the top,
+west. The top routes signals on M1 to M7 and power on M8 and M9, with M7 stubs down to the lanes'
+straps and, in the spine and channels, M7 stubs every 4.8 um down to the cell rails, since the
+lane spacing of 20 um left the spine's rails about 1.6% low. The 3% static drop of each rail is shared as 0.5% in the lane and 2.5% at the top,
 because the drops add. Each bank is counted at 2 mW.
 
 The top is fed from bumps at most 50 um apart on each rail. Each bump is modelled as points
@@ -788,7 +794,7 @@ along the M9 straps under its pad, never as every strap.
 Current enters a lane's M6 straps only at the top's M7 stubs, so both levels use the same feed
 points. Each strap of either rail is fed at n = ceil(W / 20 um) positions, where W is the lane
 core width, spaced W/n apart with half a spacing before the first and after the last. For W =
-126 um that is 7 positions, 18 um apart. The top builds its stubs at exactly those positions over
+126 um that is 7 positions, 18 um apart, and for the built 120.96 um also 7, 17.3 um apart. The top builds its stubs at exactly those positions over
 every lane, which MX placement leaves unchanged, and the lane's IR-drop run takes its sources only
 there, never along the whole pin. A lane draws about 36 mA. Spread over 16 straps a rail at about
 1 ohm/um, it drops about 0.7 mV along M6 between stubs 18 um apart, against 3.6 mV, the lane's
