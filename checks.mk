@@ -245,3 +245,25 @@ bad-gate-workload:
 	@$(call run_part,$(GATE_WORKLOAD) --netlist $(CHECKS)/bad/gate_workload/stuck.v --out $(CHECKS)/bad/gate_workload/stuck \
 	  --result $(CHECKS)/bad/gate_workload/stuck.txt,$(CHECKS)/bad/gate_workload/stuck.txt)
 	@$(call expect_fail,$(CHECKS)/bad/gate_workload/stuck.txt)
+
+# the floorplan and scan check of the lane, on its placed database with tighter targets: a
+# 500-flop chain limit and 50% placed utilization must both fail
+bad-check-floorplan:
+	@rm -rf $(CHECKS)/bad/floorplan; mkdir -p $(CHECKS)/bad/floorplan/reports
+	cp $(PLACED).odb $(CHECKS)/bad/floorplan/
+	@if env FLOW_BUILD=$(CHECKS)/bad/floorplan FLOW_SCAN_MAX_LENGTH=500 FLOW_MAX_UTILIZATION=50 \
+	  $(LAYOUT) $(CHECK_FLOORPLAN_TCL) >$(CHECKS)/bad/floorplan/run.log 2>&1; then \
+	  echo "bad-check-floorplan: the tighter targets passed"; exit 1; fi
+	@grep -q "^FAIL utilization, placed" $(CHECKS)/bad/floorplan/reports/3_7_check_floorplan.rpt
+	@grep -q "^FAIL scan chains" $(CHECKS)/bad/floorplan/reports/3_7_check_floorplan.rpt
+	@echo "bad-check-floorplan: failed as it should"
+
+# the top's floorplan check with a 10 um channel limit must fail on the 11.88 um channels
+bad-top-floorplan:
+	@rm -rf $(CHECKS)/bad/top_floorplan; mkdir -p $(CHECKS)/bad/top_floorplan/reports
+	cp $(PLACED).odb $(CHECKS)/bad/top_floorplan/
+	@if env FLOW_BUILD=$(CHECKS)/bad/top_floorplan FLOW_CHANNEL_MAX=10 \
+	  $(LAYOUT) $(CHECK_FLOORPLAN_TCL) >$(CHECKS)/bad/top_floorplan/run.log 2>&1; then \
+	  echo "bad-top-floorplan: the 10 um channel limit passed"; exit 1; fi
+	@grep -q "^FAIL channels" $(CHECKS)/bad/top_floorplan/reports/3_7_check_floorplan.rpt
+	@echo "bad-top-floorplan: failed as it should"
