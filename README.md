@@ -20,6 +20,9 @@ sign-off command's own gate-level simulation blocks (a `tool:` row in
 passed in r06 and were run apart for r07. The late change (ECO) and the top's own hand-off
 views are not built yet.
 
+The RTL is frozen at commit fad4b12. A later RTL change names, in its commit, the report, review
+finding or failing test that calls for it; the late change goes in as a patch in eco/.
+
 | target | limit | measured | run (commit) | state |
 |---|---|---|---|---|
 | main clock, setup at SS with 5% OCV, 27 ps | slack >= 0 at 0.8888 ns | lane +35.1 ps, top +30.6 ps (sign-off); flat +23.3 ps | r05 (fad4b12), r07 (6bab199) | met |
