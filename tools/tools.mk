@@ -7,9 +7,9 @@ PICTURE := env QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_init -
 
 EQCHECK_DIR := $(BUILD)/eqcheck
 
-.PHONY: eqcheck
+.PHONY: equivalence
 
-eqcheck: $(PLACED_TARGET)
+equivalence: $(PLACED_TARGET)
 	@$(STAGE) 4_eqcheck $(LOGS)/4_eqcheck.log \
 	  "$(RTL) $(PLACED).v tools/eqcheck.sh" "$(EQCHECK_DIR)/report.json" \
 	  tools/eqcheck.sh $(LEVEL) $(PLACED).v $(EQCHECK_DIR)
