@@ -57,3 +57,37 @@ Global routing of the spine ended with 294 tracks of overflow on 288 gcell edges
 spine, and 1 track after the repair on global routes; the router then converged to 0 markers.
 The spine is 34 um tall rather than the plan's 44 um, because the lanes came out 121 um wide.
 Not run here: DRC and mutants (run apart), the top's own hand-off views, and the late change.
+
+Surviving mutants
+=================
+
+The mutation check passes at both levels (lane 30 of 30 and 19 of 20, top 28 of 30 and 18 of
+20), with these survivors left after the benches were sharpened. None changes a port under any
+input that the specification allows, or it cannot be reached from the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level and mutant
+     - change
+     - why no bench sees it
+   * - top 2
+     - lane 4's overrun status acknowledge synchronizer stuck at 0
+     - only an overrun moves it, which the spine never causes; the lane bench's overrun and
+       resets runs fail on it
+   * - top 21
+     - the pass A rounding constant 128 read as 136
+     - 256 q + 136 shifted right by 8 is still q, so the result is unchanged
+   * - top 96
+     - lane 3's result valid stuck high out of reset
+     - the collector sums only when all four lanes are valid, and the data it would capture is
+       the same; the lane bench fails on it, and the collector's assertion fires, but the
+       mutation runs leave assertions out
+   * - top 106
+     - the result register's clock gate not opened by reset
+     - changes res_data only while res_vld is low, which the specification leaves unspecified
+   * - lane 92
+     - bank 7's root 1 holding register loading every cycle
+     - it is written in the cycle its word completes, so the held value is the same; a
+       cycle-by-cycle comparison over 440,852 cycles with gaps, overruns and resets found no
+       difference on the ports or the bank inputs
