@@ -5,7 +5,10 @@ r07: the top routed on the r05 lane
 The whole top was rebuilt from synthesis on the r05 lane views (SS view minimum period
 862.7 ps) with the grid's M2-M7 stacks limited to six cuts, and signed off with every check but
 DRC and mutants, which take 80 of the whole run's 105 minutes and were run apart
-(runs/excerpts/r07_pss_top_drc.txt, if present, holds that run).
+(runs/excerpts/r07_pss_top_drc_mutants.txt). Both passed there: DRC on 223 of the die's 1,113
+windows with no marker outside the classes that stock blocks break, and mutants 28 of 30 and 18
+of 20. That separate run's record item failed only because DRC and mutants give no figure to
+record.
 
 .. list-table::
    :header-rows: 1

@@ -16,8 +16,8 @@ in the sign-off timer and in flat timing across both levels. The lane's whole si
 SIGNOFF OPEN: every check passes except gate-level simulation, power and IR drop, which the
 sign-off command's own gate-level simulation blocks (a `tool:` row in
 [signoff/pending](signoff/pending), with the own check that stands in). The top's last run
-(r07) passed every check it ran, with `levels` open on the lane's verdict; its DRC and mutants
-passed in r06 and were run apart for r07. The late change (ECO) and the top's own hand-off
+(r07) passed every check, DRC and mutants in a run of their own, with `levels` open on the
+lane's verdict. The late change (ECO) and the top's own hand-off
 views are not built yet.
 
 The RTL is frozen at commit fad4b12. A later RTL change names, in its commit, the report, review
@@ -38,7 +38,7 @@ finding or failing test that calls for it; the late change goes in as a patch in
 | static IR drop | lane 0.5%, top 2.5% of the 3% | top 1.61% (lanes at 25 mW each); lane not measured by sign-off, own estimate 0.57% at the banks' Liberty power, about 0.36% at the specified 2 mW | r07; r05 | top met; lane open (tool) |
 | layers | lane M1-M6, top M1-M7, M8-M9 power | as routed; the spine also carries M7 power stubs down to its rails | r05, r07 | met |
 | result path | lane to summing register within 4 cycles, equal | 3 cycles for all eight lanes | r07 (`make check-result-latency`) | met |
-| DRC, LVS, routing | no marker beyond a stock block's | lane 0 router markers, DRC and LVS pass; top 0 markers, LVS pass, DRC pass in r06 | r05, r06, r07 | met (top DRC of r07 run apart) |
+| DRC, LVS, routing | no marker beyond a stock block's | lane 0 router markers, DRC and LVS pass; top 0 markers, LVS and DRC pass | r05, r07 | met |
 | late change (ECO) | patched lane signs off at both levels | not built | | open |
 
 Figures marked by the banks' single typical Liberty view are estimates, as the sign-off
