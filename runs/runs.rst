@@ -82,7 +82,7 @@ cell area without taps, in um². A run's record is the .rst file named in the fi
    * - `r07 <r07_top_routed.rst>`_
      - 6bab199
      - top on r05 views
-     - routed, sign-off PARTIAL without drc and mutants
+     - routed, every sign-off check passes but levels (open on the lane)
      - +30.6
      - 0
      - +9.4
