@@ -34,3 +34,7 @@ uncertainty_ns = [0.008, 0.027]
 [[goal]]
 figure = "bench_cycles_per_offset"
 max = 8.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 10550                        # the outline that 54% starting utilization gives the lane

@@ -49,3 +49,7 @@ output_ns = [0.0, 8.0]
 [[goal]]
 figure = "bench_cycles_per_offset"
 max = 8.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 108700                       # eight lanes, channels of at most 12 um and the spine, at 2.5:1
