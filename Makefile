@@ -241,3 +241,12 @@ routed-picture: finish
 	  "$(REPORTS)/$(LEVEL)_routed.png" $(PICTURE) flow/routed_picture.tcl
 
 include checks.mk
+
+# sign-off of the whole design from its sources: both levels to GDS, the sign-off command whole on
+# each, then the own checks; the summary is build/signoff/summary.txt
+SIGNOFF_JOBS ?= 8
+
+.PHONY: signoff
+
+signoff:
+	scripts/make_signoff.sh $(SIGNOFF_JOBS) $(THREADS)

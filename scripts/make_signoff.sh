@@ -1,0 +1,79 @@
+#!/bin/bash
+# Sign-off of the whole design, as `make signoff` runs it: both levels built to GDS, the sign-off
+# command whole on each level, then the project's own checks. Every step runs even when an
+# earlier one failed, as far as its inputs exist; the summary lists each step's result, and the
+# exit status is 0 only when every level gives SIGNOFF PASS and every own check passes.
+#
+# usage: scripts/make_signoff.sh JOBS THREADS
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+jobs=${1:-8}
+threads=${2:-4}
+out=build/signoff
+summary=$out/summary.txt
+mkdir -p $out/logs
+: > $summary.tmp
+
+note() { echo "$*" | tee -a $summary.tmp; }
+stamp() { date -u +%H:%M:%S; }
+
+# one step: NAME LOG COMMAND...; its line says PASS or FAIL with the log
+step() {
+  local name=$1 log=$2
+  shift 2
+  echo "[$(stamp)] $name: running, log in $log"
+  local start=$SECONDS
+  if "$@" > "$log" 2>&1; then
+    note "PASS $name ($((SECONDS - start)) s)"
+  else
+    note "FAIL $name ($((SECONDS - start)) s), see $log"
+  fi
+}
+
+# the verdict line of a level's whole sign-off run; PASS only for SIGNOFF PASS
+verdict() {
+  local level=$1 config=$2 log=$3
+  local line
+  line=$(grep -E '^SIGNOFF (PASS|OPEN|FAIL|ERROR|PARTIAL)' "$log" | tail -n 1)
+  case "$line" in
+    "SIGNOFF PASS"*) note "PASS signoff $config: $line" ;;
+    "") note "FAIL signoff $config: no verdict, see $log" ;;
+    *) note "FAIL signoff $config: $line" ;;
+  esac
+}
+
+whole() {
+  local config=$1 name
+  name=$(basename "$config" .toml)
+  echo "[$(stamp)] signoff $name: running, log in $out/logs/$name.log"
+  signoff run "$config" --out $out/$name -j "$jobs" --record > $out/logs/$name.log 2>&1
+  verdict "$name" "$config" $out/logs/$name.log
+}
+
+echo "[$(stamp)] make signoff: $(git rev-parse --short HEAD 2>/dev/null || echo 'no commit')," \
+  "sign-off on $jobs cores, layout on $threads threads"
+
+# the lane to GDS with its views
+step "pss_lane layout" $out/logs/pss_lane_layout.log \
+  make LEVEL=pss_lane THREADS=$threads views gds routed-picture check-floorplan
+
+# the lane's sign-off beside the top's layout, which needs only the lane's views
+whole signoff/pss_lane.toml &
+lane_run=$!
+step "pss_top layout" $out/logs/pss_top_layout.log \
+  make LEVEL=pss_top THREADS=$threads top-layout check-floorplan check-sources
+wait $lane_run
+
+# the top's sign-off reads the lane's verdict; the own checks run beside it
+whole signoff/pss_top.toml &
+top_run=$!
+step "own checks" $out/logs/own_checks.log make THREADS=$threads own-checks
+wait $top_run
+
+# the summary, with each own check's line
+grep -h . build/checks/*.txt 2>/dev/null | sed 's/^/    /' >> $summary.tmp
+mv $summary.tmp $summary
+echo "[$(stamp)] make signoff: summary in $summary"
+cat $summary
+! grep -q '^FAIL' $summary
