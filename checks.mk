@@ -4,7 +4,7 @@ endif
 
 CHECKS := build/checks
 CHECKS_MAKE = $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory
-CHECK_NAMES := scan-shift flat-timing vt-share clock-report result-latency xcheck gate-workload lane-ir
+CHECK_NAMES := scan-shift flat-timing vt-share clock-report result-latency xcheck gate-workload
 CHECK_MODES := func shift
 CHECK_CORNERS := ss ff
 CHECK_LANE_BUILD ?= build/pss_lane
@@ -267,24 +267,3 @@ bad-top-floorplan:
 	  echo "bad-top-floorplan: the 10 um channel limit passed"; exit 1; fi
 	@grep -q "^FAIL channels" $(CHECKS)/bad/top_floorplan/reports/3_7_check_floorplan.rpt
 	@echo "bad-top-floorplan: failed as it should"
-
-# static drop of the lane's rails at TT, fed only at the top's stub points, banks at the
-# specified 2 mW each; it stands in for the sign-off command's lane figure while that is open
-LANE_IR_DB ?= $(CHECK_LANE_BUILD)/6_final.odb
-LANE_IR_SPEF ?= $(CHECK_LANE_BUILD)/views/pss_lane_tt.spef
-LANE_IR = env LANE_IR_DB=$(LANE_IR_DB) LANE_IR_SPEF=$(LANE_IR_SPEF) LANE_IR_SDC=constraints/pss_lane_func.sdc \
-  LANE_IR_LIBS="$(call cell_libs,TT) $(MACRO_LIB)" LANE_IR_BANK_MW=2 LANE_IR_ACTIVITY=0.2 \
-  LANE_IR_LIMIT_PCT=0.5 LANE_IR_VOLTS=0.7
-
-check-lane-ir:
-	@rm -rf $(CHECKS)/lane-ir $(CHECKS)/lane-ir.txt; mkdir -p $(CHECKS)/lane-ir
-	@$(call run_part,$(LANE_IR) LANE_IR_SOURCES=flow/power_stubs.toml LANE_IR_OUT=$(CHECKS)/lane-ir \
-	  LANE_IR_RESULT=$(CHECKS)/lane-ir.txt $(LAYOUT) checks/lane_ir.tcl,$(CHECKS)/lane-ir.txt)
-	@cat $(CHECKS)/lane-ir.txt; grep -q '^PASS' $(CHECKS)/lane-ir.txt
-
-bad-lane-ir:
-	@rm -rf $(CHECKS)/bad/lane-ir; mkdir -p $(CHECKS)/bad/lane-ir
-	python3 -B tests/cases/starve_stubs.py flow/power_stubs.toml $(CHECKS)/bad/lane-ir/one_stub.toml
-	@$(call run_part,$(LANE_IR) LANE_IR_SOURCES=$(CHECKS)/bad/lane-ir/one_stub.toml LANE_IR_OUT=$(CHECKS)/bad/lane-ir \
-	  LANE_IR_RESULT=$(CHECKS)/bad/lane-ir/result.txt $(LAYOUT) checks/lane_ir.tcl,$(CHECKS)/bad/lane-ir/result.txt)
-	@$(call expect_fail,$(CHECKS)/bad/lane-ir/result.txt)

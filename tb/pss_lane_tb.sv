@@ -48,6 +48,12 @@ module pss_lane_tb;
   logic [7:0] scan_in;
   logic [7:0] scan_out;
 
+  // sample pins as set by the tests
+  logic drive_vld;
+  logic drive_first;
+  logic [11:0] drive_data;
+  event sample_set;
+
   pss_lane dut (
     .clk(clk),
     .ring_clk(ring_clk),
@@ -289,9 +295,10 @@ module pss_lane_tb;
     // samples
 
     task automatic idle_sample_pins();
-      smp_vld = 1'b0;
-      smp_first = 1'($urandom_range(1, 0));
-      smp_data = 12'($urandom());
+      drive_vld = 1'b0;
+      drive_first = 1'($urandom_range(1, 0));
+      drive_data = 12'($urandom());
+      -> sample_set;
     endtask
 
     // one sample in the next cycle, then the pins idle
@@ -301,9 +308,10 @@ module pss_lane_tb;
         idle_sample_pins();
       end
       @(negedge clk);
-      smp_vld = 1'b1;
-      smp_first = first;
-      smp_data = data;
+      drive_vld = 1'b1;
+      drive_first = first;
+      drive_data = data;
+      -> sample_set;
     endtask
 
     task automatic end_samples();
@@ -369,9 +377,10 @@ module pss_lane_tb;
         @(negedge clk);
       rst_n = 1'b1;
       if (probe_after_reset) begin
-        smp_vld = 1'b1;
-        smp_first = 1'b1;
-        smp_data = 12'($urandom());
+        drive_vld = 1'b1;
+        drive_first = 1'b1;
+        drive_data = 12'($urandom());
+        -> sample_set;
         @(negedge clk);
         idle_sample_pins();
       end
@@ -623,9 +632,10 @@ module pss_lane_tb;
       ring_driver_on = 1'b0;
       repeat (200) begin
         @(negedge clk);
-        smp_vld = 1'($urandom_range(1, 0));
-        smp_first = 1'($urandom_range(1, 0));
-        smp_data = 12'($urandom());
+        drive_vld = 1'($urandom_range(1, 0));
+        drive_first = 1'($urandom_range(1, 0));
+        drive_data = 12'($urandom());
+        -> sample_set;
         if (ring_clk)
           ring_i = $urandom();
       end
@@ -687,6 +697,15 @@ module pss_lane_tb;
   endclass
 
   bench env = new();
+
+  // The tests set the sample pins through this module process. Verilator's timing mode does not
+  // evaluate a netlist's gates again after a write from a class method, so a gate between a pin
+  // and its input register would keep the old value until the next clock edge.
+  always @(sample_set) begin
+    smp_vld = drive_vld;
+    smp_first = drive_first;
+    smp_data = drive_data;
+  end
 
   // known read data; STATUS is checked by the tests
   function automatic logic [15:0] expected_read(input logic [8:0] addr, input logic [15:0] actual);
