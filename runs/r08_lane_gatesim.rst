@@ -72,3 +72,20 @@ and ``ir`` rows leave the pending list.
 Weakness, listed: the bench still writes ``rst_n``, ``ring_rst_n``, ``scan_en``, ``scan_in`` and,
 in one unchecked phase, ``ring_i`` from its class. None of them has a gate in front of its first
 register in today's netlists, so none fails; a netlist with such a gate would show the same fault.
+
+Power and drop of the lane
+==========================
+
+``signoff run signoff/pss_lane.toml --only gatesim,power,ir`` on the frozen lane with the changed
+bench (sign-off command 1.6d)::
+
+   PASS  gatesim      8 of 8 items passed, 388 s
+   PASS  power        4 of 4 items passed, 423 s
+   PASS  ir           2 of 2 items passed, 601 s
+   figures: power_mw=50.48 (macro 41.38, logic 9.10), ir_drop_pct=0.344
+
+The command adds the locked 2 mW a bank to each bank's Liberty power (3.2 mW at the workload),
+so the banks count 5.2 mW each where the specification's Power paragraph counts 2 mW. With the
+banks at 2 mW the lane is 9.1 + 16 = 25.1 mW, the planned 25 mW, which the top's configuration
+takes for each lane. The drop, 0.344% against the lane's 0.5% share, is read with the larger
+bank power and so errs on the safe side.
