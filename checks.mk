@@ -118,19 +118,60 @@ endef
 $(CHECKS)/flat-timing/%.txt: checks-always
 	$(flat_part)
 
+# each placement's worst crossing slack in every part, one row a placement
+define flat_table
+{ printf '%-9s' placement; for part in $(FLAT_PARTS); do printf ' %14s %14s' $$part.setup $$part.hold; done; echo; \
+  paste -d ' ' $(foreach part,$(FLAT_PARTS),$(1)/$(part)_placements.txt) | \
+  awk '{ printf "%-9s", $$1; for (i = 2; i <= NF; i += 3) printf " %14s %14s", $$i, $$(i + 1); print "" }'; \
+} > $(1)/placements.txt 2>/dev/null && cat $(1)/placements.txt || echo "no table of placements in $(1)"
+endef
+
 check-flat-timing:
 	@rm -rf $(CHECKS)/flat-timing
 	@$(CHECKS_MAKE) $(foreach part,$(FLAT_PARTS),$(CHECKS)/flat-timing/$(part).txt)
+	@$(call flat_table,$(CHECKS)/flat-timing)
 	@$(call combine,flat-timing,$(foreach part,$(FLAT_PARTS),$(CHECKS)/flat-timing/$(part).txt))
+
+# the same check on the late change: the ECO lane's views in every placement of the ECO top
+FLAT_ECO_LANE ?= build/pss_lane_eco
+FLAT_ECO_TOP ?= build/pss_top_eco
+
+.PHONY: check-flat-timing-eco
+
+$(CHECKS)/flat-timing-eco/%.txt: FLAT_LANE_NETLIST := $(FLAT_ECO_LANE)/views/pss_lane.v
+$(CHECKS)/flat-timing-eco/%.txt: FLAT_LANE_SPEF := $(FLAT_ECO_LANE)/views/pss_lane_CORNER.spef
+$(CHECKS)/flat-timing-eco/%.txt: FLAT_TOP_NETLIST := $(FLAT_ECO_TOP)/6_final.v
+$(CHECKS)/flat-timing-eco/%.txt: FLAT_TOP_SPEF := $(FLAT_ECO_TOP)/6_final.spef
+$(CHECKS)/flat-timing-eco/%.txt: checks-always
+	$(flat_part)
+
+check-flat-timing-eco:
+	@rm -rf $(CHECKS)/flat-timing-eco
+	@$(CHECKS_MAKE) $(foreach part,$(FLAT_PARTS),$(CHECKS)/flat-timing-eco/$(part).txt)
+	@$(call flat_table,$(CHECKS)/flat-timing-eco)
+	@$(call combine,flat-timing-eco,$(foreach part,$(FLAT_PARTS),$(CHECKS)/flat-timing-eco/$(part).txt))
 
 $(CHECKS)/bad/flat-timing/%.txt: FLAT_SDC := tests/cases/pss_top_shift_fast.sdc
 $(CHECKS)/bad/flat-timing/%.txt: checks-always
 	$(flat_part)
 
+# a placement cut off: every path through a pin of u_lane3 false
+FLAT_CUT := $(CHECKS)/bad/flat-timing-placement
+$(FLAT_CUT)/%.txt: FLAT_SDC := $(FLAT_CUT)/pss_top_func_cut.sdc
+$(FLAT_CUT)/%.txt: checks-always
+	$(flat_part)
+
 bad-flat-timing:
-	@rm -rf $(CHECKS)/bad/flat-timing
+	@rm -rf $(CHECKS)/bad/flat-timing $(FLAT_CUT)
 	@$(CHECKS_MAKE) $(CHECKS)/bad/flat-timing/shift_ss.txt
 	@$(call expect_fail,$(CHECKS)/bad/flat-timing/shift_ss.txt)
+	@mkdir -p $(FLAT_CUT)
+	@printf 'source constraints/pss_top_func.sdc\nset_false_path -through [get_pins u_lane3/*]\n' \
+	  > $(FLAT_CUT)/pss_top_func_cut.sdc
+	@$(CHECKS_MAKE) $(FLAT_CUT)/func_ss.txt
+	@$(call expect_fail,$(FLAT_CUT)/func_ss.txt)
+	@grep -q 'no path across u_lane3 setup, u_lane3 hold$$' $(FLAT_CUT)/func_ss.txt || \
+	  { echo "bad-flat-timing: u_lane3 cut off was not the reason"; exit 1; }
 
 # threshold voltage share of each level and of the whole design
 VT_SHARE = python3 -B checks/vt_share.py --most 35

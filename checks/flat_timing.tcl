@@ -62,11 +62,14 @@ foreach {side check} {max setup min hold} {
 # worst paths across a lane boundary, into and out of the lanes
 set boundary {}
 foreach lane $lanes {
+  set pins {}
   foreach pin [get_pins $lane/*] {
     if {[get_property $pin direction] ne "input" || [get_name $pin] ni {clk ring_clk}} {
-      lappend boundary $pin
+      lappend pins $pin
     }
   }
+  dict set crossing $lane $pins
+  lappend boundary {*}$pins
 }
 set report $out/${mode}_$corner.rpt
 set file [open $report w]
@@ -89,6 +92,40 @@ foreach {side check} {max setup min hold} {
     puts $file [format "  %8.1f ps  %s -> %s" {*}$path]
   }
 }
+
+# worst path across each placement's boundary; a placement with none fails the part
+set missing {}
+set table [open $out/${mode}_${corner}_placements.txt w]
+puts $file "worst path across the boundary of each placement"
+foreach lane $lanes {
+  set row [list $lane]
+  foreach {side check} {max setup min hold} {
+    set worst {}
+    foreach path [find_timing_paths -through [dict get $crossing $lane] -path_delay $side -group_path_count 1] {
+      set slack [get_property $path slack]
+      if {![llength $worst] || $slack < [lindex $worst 0]} {
+        set worst [list $slack [get_full_name [get_property $path startpoint]] \
+          [get_full_name [get_property $path endpoint]]]
+      }
+    }
+    if {![llength $worst]} {
+      puts $file [format "  %-8s %-5s none" $lane $check]
+      lappend missing "$lane $check"
+      lappend row -
+      incr failed
+      continue
+    }
+    lassign $worst slack from to
+    set way [expr {[string match $lane/* $from] ? "out" : "in"}]
+    puts $file [format "  %-8s %-5s %8.1f ps  %-3s %s -> %s" $lane $check $slack $way $from $to]
+    lappend row [format %.1f $slack]
+    if {$slack < 0} {
+      incr failed
+    }
+  }
+  puts $table [join $row " "]
+}
+close $table
 close $file
 report_checks -through $boundary -path_delay max -group_path_count 3 -format full_clock_expanded \
   -fields {slew capacitance fanout} -digits 1 >> $report
@@ -96,6 +133,10 @@ report_checks -through $boundary -path_delay min -group_path_count 3 -format ful
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1 > $out/${mode}_${corner}_setup.rpt
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 > $out/${mode}_${corner}_hold.rpt
 
-puts $result "[expr {$failed ? "FAIL" : "PASS"}] $mode $corner: [join $figures {, }] ps"
+set line "[expr {$failed ? "FAIL" : "PASS"}] $mode $corner: [join $figures {, }] ps"
+if {[llength $missing]} {
+  append line ", no path across [join $missing {, }]"
+}
+puts $result $line
 close $result
-puts "[expr {$failed ? "FAIL" : "PASS"}] $mode $corner: [join $figures {, }] ps"
+puts $line
