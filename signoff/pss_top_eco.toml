@@ -69,7 +69,9 @@ output_ns = [0.0, 8.0]
 
 [power]
 mode = "func"
-# each lane at its planned 25 mW until the lane's own run measures its power
+# Each lane at 25 mW. The lane's own run measures 50.5 mW, but it counts each bank at its Liberty
+# power (3.2 mW) with the specified 2 mW added on top; with each bank at the specified 2 mW the lane
+# is 9.1 mW of logic and 16 mW of banks, 25.1 mW (runs/r08).
 macro_mw.pss_lane = 25.0
 
 [[inserted]]
