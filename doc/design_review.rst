@@ -74,7 +74,11 @@ check. Sign-off and placed reports are kept in runs/.
      - The ``clk`` side keeps a pending copy that becomes active on ``smp_first``, and node 0 takes
        the search length at the start.
      - ``top +test=midsearch``, which writes every lane during a search and checks this search and
-       the next.
+       the next. In full with the late change's benches (make eco-bench, patched RTL):
+       ``top +test=shiftwrite`` writes every lane during a search stretched by sample gaps and
+       compares that search at its starting shifts and the next at the new ones;
+       ``lane +test=shiftwrite`` makes two writes in one search with the next search right behind
+       at full rate. Both fail on the frozen lane (make eco-bench-frozen).
    * - L5
      - A START during a drain held by ``c_ready`` lost the unsent entries or shifted the list being
        sent. Empty entries with metric 0 kept out candidates of metric 0.
@@ -134,7 +138,10 @@ check. Sign-off and placed reports are kept in runs/.
      - The search is launched only when the START frame has come back round the ring and every
        lane's ``cfg_ready`` is high.
      - ``top +test=midsearch`` and ``top +test=ring``, which send configuration writes and a START
-       back to back and check every lane's configuration at its ``smp_first``.
+       back to back and check every lane's configuration at its ``smp_first``. In full with the
+       late change's benches: ``top +test=shiftwrite`` writes all eight lanes with a START right
+       behind and compares all 16 offsets of that search with the model at the written shifts;
+       it fails on the frozen lane.
    * - R2
      - After a ``clk`` reset alone each lane repeats its own handshake and can finish a
        ``ring_clk`` period after node 0. A waiting beat brought ``smp_first`` to that lane first,
@@ -143,7 +150,10 @@ check. Sign-off and placed reports are kept in runs/.
      - A registered lane output, ``cfg_ready``, reports that the lane's copy equals its ring
        register, and the start waits for all eight.
      - ``top +test=resets`` with every lane holding a non-reset CONFIG and a START sent as soon as
-       the reset ends, and a read of LANE_READY.
+       the reset ends, and a read of LANE_READY. In full with the late change's benches:
+       ``top +test=shiftwrite`` holds every lane at a non-reset ``part_shift``, resets ``clk``
+       alone, sends a START as soon as the reset ends and compares every offset at the written
+       shifts; it fails on the frozen lane.
    * - R3
      - The lane's IR-drop run took its M6 pins as ideal sources, and the top's run stopped at its
        M7 stubs, so the drop along M6 between stubs (3.6 mV at a 40 um spacing) was in neither.
@@ -152,5 +162,4 @@ check. Sign-off and placed reports are kept in runs/.
        lane's run is fed only there.
      - Built. flow/power_stubs.tcl gives the positions to both levels, the top's floorplan
        check counts every stub landing on its lane strap, and the lane's sign-off takes its IR
-       sources only there. That IR run is still open, because the sign-off command's gate-level
-       simulation blocks its power figure (signoff/pending).
+       sources only there. Its drop is 0.344% against the lane's 0.5% share (r08).
