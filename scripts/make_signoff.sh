@@ -1,6 +1,7 @@
 #!/bin/bash
 # Sign-off of the whole design, as `make signoff` runs it: both levels built to GDS, the sign-off
-# command whole on each level, then the project's own checks. Every step runs even when an
+# command whole on each level and the project's own checks, then the late change (ECO) on the
+# frozen layouts with its own whole runs, and the hand-off views. Every step runs even when an
 # earlier one failed, as far as its inputs exist; the summary lists each step's result, and the
 # exit status is 0 only when every level gives SIGNOFF PASS and every own check passes.
 #
@@ -65,11 +66,23 @@ step "pss_top layout" $out/logs/pss_top_layout.log \
   make LEVEL=pss_top THREADS=$threads top-layout check-floorplan check-sources
 wait $lane_run
 
-# the top's sign-off reads the lane's verdict; the own checks run beside it
+# the top's sign-off reads the lane's verdict; the own checks and the late change's layout on the
+# frozen lane run beside it
 whole signoff/pss_top.toml &
 top_run=$!
 step "own checks" $out/logs/own_checks.log make THREADS=$threads own-checks
+step "ECO layout" $out/logs/eco_layout.log make THREADS=$threads eco-top
+step "ECO benches" $out/logs/eco_bench.log make THREADS=$threads eco-bench eco-bench-frozen
 wait $top_run
+
+# the late change: the ECO lane, then the frozen top with the ECO lane in all eight places, timed
+# flat beside that run; the hand-off views of both variants last
+whole signoff/pss_lane_eco.toml
+whole signoff/pss_top_eco.toml &
+top_run=$!
+step "flat timing, ECO" $out/logs/flat_timing_eco.log make THREADS=$threads check-flat-timing-eco
+wait $top_run
+step "hand-off views" $out/logs/handoff.log make THREADS=$threads handoff
 
 # the summary, with each own check's line
 grep -h . build/checks/*.txt 2>/dev/null | sed 's/^/    /' >> $summary.tmp
