@@ -89,3 +89,23 @@ cell area without taps, in um². A run's record is the .rst file named in the fi
      - 1 track
      - 0 router markers
      - 3,639.4
+   * - `r08 <r08_lane_gatesim.rst>`_
+     - 1017147
+     - lane r05, bench changed
+     - gatesim, power and IR drop pass (50.5 mW, 0.344%)
+     - as r05
+     - 0
+     - as r05
+     - 0
+     - as r05
+     - 3,249.4
+   * - `r09 <r09_clean_signoff.rst>`_
+     - 9a176b2
+     - both, make signoff from a clean clone
+     - lane OPEN (gatesim, power, ir), top OPEN (levels), own checks pass
+     - +35.1 / +30.6
+     - 0
+     - +9.8 / +9.4
+     - 0
+     - 0 router markers, DRC pass
+     - 3,249.4 / 3,639.4
