@@ -70,3 +70,15 @@ eco-top-stages:
 	  "$(BUILD)/6_final.gds" $(PYTHON_EXE) flow/gds.py $(BUILD)/6_final.def $(BUILD)/6_final.gds $(LEVEL)
 
 endif
+
+# a picture of the routed ECO lane, as of the frozen lane
+.PHONY: eco-picture
+
+eco-picture: eco-lane
+	@$(ECO_LANE_MAKE) eco-picture-stage
+
+ifeq ($(LEVEL) $(BUILD),pss_lane $(ECO_LANE_BUILD))
+eco-picture-stage:
+	@$(STAGE) 6_picture $(LOGS)/6_picture.log "$(FINAL).def flow/routed_picture.tcl" \
+	  "$(REPORTS)/$(LEVEL)_routed.png" $(PICTURE) flow/routed_picture.tcl
+endif
