@@ -109,3 +109,13 @@ cell area without taps, in um². A run's record is the .rst file named in the fi
      - 0
      - 0 router markers, DRC pass
      - 3,249.4 / 3,639.4
+   * - `r10 <r10_clean_signoff.rst>`_
+     - 3d9ac91
+     - both, frozen and ECO, make signoff from a clean clone
+     - SIGNOFF PASS at pss_lane, pss_top, pss_lane_eco and pss_top_eco; own checks pass
+     - +35.1 / +30.6 (ECO lane +35.1)
+     - 0
+     - +9.8 / +9.4 (ECO lane +9.8)
+     - 0
+     - 0 router markers, DRC pass
+     - 3,249.4 / 3,639.4 (ECO lane 3,266.5)

@@ -8,10 +8,25 @@ pss_lane,exceptions,7
 pss_lane,hold_slack_ns,0.009793
 pss_lane,max_delays_ns,10.8888
 pss_lane,period_ns,0.8888
+pss_lane,power_mw,50.4802
 pss_lane,setup_slack_ns,0.035146
 pss_lane,synth_cells,17290
 pss_lane,timed_endpoints,19758
 pss_lane,wire_length_um,105546
+pss_lane_eco,bench_cycles_per_offset,6
+pss_lane_eco,cell_area_um2,3266.49
+pss_lane_eco,core_area_um2,7371.65
+pss_lane_eco,die_area_um2,10535
+pss_lane_eco,excepted_endpoints,48
+pss_lane_eco,exceptions,7
+pss_lane_eco,hold_slack_ns,0.009793
+pss_lane_eco,max_delays_ns,10.8888
+pss_lane_eco,period_ns,0.8888
+pss_lane_eco,power_mw,50.5948
+pss_lane_eco,setup_slack_ns,0.035069
+pss_lane_eco,synth_cells,17529
+pss_lane_eco,timed_endpoints,19758
+pss_lane_eco,wire_length_um,108612
 pss_top,bench_cycles_per_offset,6
 pss_top,cell_area_um2,3639.37
 pss_top,core_area_um2,108180
@@ -26,3 +41,17 @@ pss_top,setup_slack_ns,0.030637
 pss_top,synth_cells,15433
 pss_top,timed_endpoints,22100
 pss_top,wire_length_um,362394
+pss_top_eco,bench_cycles_per_offset,6
+pss_top_eco,cell_area_um2,3639.37
+pss_top_eco,core_area_um2,108180
+pss_top_eco,die_area_um2,108641
+pss_top_eco,excepted_endpoints,352
+pss_top_eco,exceptions,20
+pss_top_eco,hold_slack_ns,0.009356
+pss_top_eco,max_delays_ns,0.8888
+pss_top_eco,period_ns,0.8888
+pss_top_eco,power_mw,203.695
+pss_top_eco,setup_slack_ns,0.030637
+pss_top_eco,synth_cells,15433
+pss_top_eco,timed_endpoints,22100
+pss_top_eco,wire_length_um,362394

@@ -9,41 +9,62 @@ the top level (`pss_top`). The specification is in [doc/spec.rst](doc/spec.rst),
 registers in [doc/interface.rst](doc/interface.rst), the plan's review in
 [doc/design_review.rst](doc/design_review.rst).
 
-![The routed top: lanes 0-3 above the spine, 4-7 mirrored below (run r07)](runs/pictures/r07_pss_top_routed.png)
+![The routed top: lanes 0-3 above the spine, 4-7 mirrored below (run r07; r10 rebuilt it byte for byte)](runs/pictures/r07_pss_top_routed.png)
 
-**Status: not signed off.** Both levels are routed to GDS at 1.125 GHz with setup and hold met
-in the sign-off timer and in flat timing across both levels. The lane's whole sign-off is
-SIGNOFF OPEN: every check passes except gate-level simulation, power and IR drop, which the
-sign-off command's own gate-level simulation blocks (a `tool:` row in
-[signoff/pending](signoff/pending), with the own check that stands in). The top's last run
-(r07) passed every check, DRC and mutants in a run of their own, with `levels` open on the
-lane's verdict. The late change (ECO) and the top's own hand-off
-views are not built yet.
+**Status: signed off.** `make signoff` from a clean clone (run r10, commit 3d9ac91) gives
+SIGNOFF PASS for the lane (`pss_lane`) and the top (`pss_top`), and for the late change (ECO) at
+both levels (`pss_lane_eco`, `pss_top_eco`); every own check passes, and the pending list is
+empty.
 
 The RTL is frozen at commit fad4b12. A later RTL change names, in its commit, the report, review
-finding or failing test that calls for it; the late change goes in as a patch in eco/.
+finding or failing test that calls for it; the late change lives as patches in eco/ and is
+applied to a copy of the sources.
 
 | target | limit | measured | run (commit) | state |
 |---|---|---|---|---|
-| main clock, setup at SS with 5% OCV, 27 ps | slack >= 0 at 0.8888 ns | lane +35.1 ps, top +30.6 ps (sign-off); flat +23.3 ps | r05 (fad4b12), r07 (6bab199) | met |
-| hold at FF, 8 ps | slack >= 0 | lane +9.8 ps, top +9.4 ps; flat +7.7 ps, +8.2 ps across a lane boundary | r05, r07 | met |
-| shift mode, 10 ns | slack >= 0 | flat setup +223.6 ps, hold +7.7 ps | r07 | met |
-| cycles per offset | at most 8 | 6, measured by both benches | r05, r07 | met |
-| lane cells | about 22,000 (ceiling 44,000) | 17,298 at first synthesis (width 4), 19,222 routed | r02 (a37d331), r05 | 21% under the estimate at the chosen width |
-| spine cells | about 15,000 (ceiling 30,000) | 15,433 synthesized, 23,387 placed with repair and hold buffers | r07 | within the ceiling |
-| lane outline | about 1.5:1, 54% starting utilization | 120.96 x 86.40 um, 1.40:1, 54.1% | r02 | at the band's lower edge |
-| top outline | about 2.5:1, channels at most 12 um | 521.2 x 208.4 um, 2.50:1, channels 11.88 um | r03 (f94f8d6), r07 | met |
-| SLVT share | at most 35% of cells | 0% in the lane, the spine and the whole | r05, r07 (`make check-vt-share`) | met |
-| scan | 8 chains a level, at most 1,000 flops | lane 648-649 and 80 (ring_clk); spine 648-649 and 688; every chain shifts in simulation | r05, r07 (`make check-scan-shift`) | met |
-| static IR drop | lane 0.5%, top 2.5% of the 3% | top 1.61% (lanes at 25 mW each); lane not measured by sign-off, own estimate 0.57% at the banks' Liberty power, about 0.36% at the specified 2 mW | r07; r05 | top met; lane open (tool) |
-| layers | lane M1-M6, top M1-M7, M8-M9 power | as routed; the spine also carries M7 power stubs down to its rails | r05, r07 | met |
-| result path | lane to summing register within 4 cycles, equal | 3 cycles for all eight lanes | r07 (`make check-result-latency`) | met |
-| DRC, LVS, routing | no marker beyond a stock block's | lane 0 router markers, DRC and LVS pass; top 0 markers, LVS and DRC pass | r05, r07 | met |
-| late change (ECO) | patched lane signs off at both levels | not built | | open |
+| main clock, setup at SS with 5% OCV, 27 ps | slack >= 0 at 0.8888 ns | lane +35.1 ps, top +30.6 ps (sign-off); flat +23.3 ps | r10 (3d9ac91) | met |
+| hold at FF, 8 ps | slack >= 0 | lane +9.8 ps, top +9.4 ps; flat +7.7 ps, +8.2 ps across a lane boundary (u_lane1) | r10 | met |
+| shift mode, 10 ns | slack >= 0 | flat setup +223.6 ps, hold +7.7 ps | r10 (`make check-flat-timing`) | met |
+| cycles per offset | at most 8 | 6, measured by both benches | r10 | met |
+| lane outline (goal) | die at most 10,550 um², about 1.5:1 at 54% starting utilization | 10,535 um², core 120.96 x 86.40 um, 1.40:1, 54.1% | r10 | met; aspect at the band's lower edge |
+| top outline (goal) | die at most 108,700 um², about 2.5:1, channels at most 12 um | 108,640 um², 521.2 x 208.4 um, 2.50:1, channels 11.88 um | r10 | met |
+| lane cells | about 22,000 (ceiling 44,000) | 17,290 synthesized (width 4), 19,222 routed | r10 | 21% under the estimate at the chosen width |
+| spine cells | about 15,000 (ceiling 30,000) | 15,433 synthesized, 23,387 placed with repair and hold buffers | r10 | within the ceiling |
+| SLVT share | at most 35% of cells | 0% in the lane, the spine and the whole | r10 (`make check-vt-share`) | met |
+| scan | 8 chains a level, at most 1,000 flops | lane 648-649 and 80 (ring_clk); spine 648-649 and 688; every chain shifts in simulation | r10 (`make check-scan-shift`) | met |
+| static IR drop | lane 0.5%, top 2.5% of the 3% | lane 0.344% (banks at Liberty plus 2 mW); top 1.61% with 25 mW a lane | r10 | met |
+| power | top about 200 mW | lane 50.5 mW in its own run, 25.1 mW with banks at 2 mW; top 203.7 mW with 25 mW a lane | r10, r08 | as planned |
+| layers | lane M1-M6, top M1-M7, M8-M9 power | as routed; the spine also carries M7 power stubs down to its rails | r10 | met |
+| result path | lane to summing register within 4 cycles, equal | 3 cycles for all eight lanes | r10 (`make check-result-latency`) | met |
+| DRC, LVS, routing | no marker | both levels: DRC and LVS pass, 0 router markers | r10 | met |
+| gate-level simulation | workload on the final netlists | lane 8 of 8, top 16 of 16 | r10 | met |
+| late change (ECO) | patched lane signs off at both levels; flat timing in all eight placements | ECO lane SIGNOFF PASS (322 cells added, 213 removed, none moved, 674 nets rerouted; setup +35.1 ps, hold +9.8 ps); ECO top SIGNOFF PASS; flat in all eight placements setup +23.3 ps, hold +7.7 ps, within 0.3 ps of the frozen design | r10 | met |
 
-Figures marked by the banks' single typical Liberty view are estimates, as the sign-off
+Figures that depend on the banks' single typical Liberty view are estimates, as the sign-off
 command notes. The run table and the record of each run are in [runs/](runs/runs.rst), with
-short excerpts of the sign-off reports in runs/excerpts/.
+short excerpts of the sign-off reports in runs/excerpts/ and the routed pictures in
+runs/pictures/. The integration notes, with the hand-off views, budgets, pin order and the open
+items that the chip inherits, are in [doc/integration.rst](doc/integration.rst).
+
+### Open and listed
+
+- Nothing is on the pending list (signoff/pending is empty).
+- Surviving mutants, each analysed in the records of runs r07 and r10: top 2, 21, 96 and 106, lane 92
+  (frozen) and 30 (ECO lane). None changes a port under the inputs that the specification allows,
+  or none is reachable from the top.
+- After the ECO no shifted partial can saturate: the largest partial is about +-1,014, so shift 1
+  gives at most +-507. The saturation branches at shifts 1 to 3 are unreachable, and the ECO's
+  saturation runs test both ends at shift 0 and values that come back inside the range at 1 to 3.
+- The locked bank power (2 mW) is added by the sign-off command to each bank's Liberty power
+  (3.2 mW), so the lane's power and drop count 5.2 mW a bank where the specification counts 2 mW;
+  the lane's drop passes with the larger figure (run r08).
+- The lane bench still writes its reset, scan and (in one unchecked phase) ring inputs from its
+  test class, which the sign-off simulator does not follow through a gate (run r08). Safe while
+  each feeds its first register directly, as today.
+- The banks have no layout: every GDS leaves the 64 SRAM cells empty. The timing models leave
+  out exceptions with `-through` or `-to` (the `clk`/`ring_clk` bounds).
+- The lane's aspect is 1.40, at the band's lower edge; the spine is 34 um tall, not the planned
+  44 um; the top's global route left 1 track of overflow after repair and routed clean.
 
 ## Building
 
@@ -51,17 +72,28 @@ The project needs the machine's design tools and its sign-off command `signoff`;
 runs each step, and their versions, are in [tools/README.rst](tools/README.rst). `build/` may be
 a link to a cache folder; every stage reruns when the content of its inputs changes.
 
+    make signoff                         # everything below, from the sources, with a summary
     make ci-flow                         # lane: synthesis to global placement, floorplan check
     make finish views gds                # lane: clock tree, routing, fill, views, GDS
     make LEVEL=pss_top top-layout        # top: synthesis to GDS on the lane's views
     make own-checks                      # the project's own checks (checks/README.rst)
+    make eco-top                         # the late change: ECO lane on the frozen lane, assembly
+    make handoff                         # views of both levels, frozen and ECO (doc/integration.rst)
     signoff run signoff/pss_lane.toml    # whole sign-off of a level (pss_top after pss_lane)
+
+`make signoff` builds both levels to GDS, runs the sign-off command whole on each (DRC and
+mutants included) and the own checks, then builds the ECO lane and assembly, runs the ECO's
+benches on the patched RTL and against the frozen one, signs off `pss_lane_eco` and
+`pss_top_eco` whole with flat timing of the ECO in all eight placements, and builds the hand-off
+views. It writes build/signoff/summary.txt and fails unless every level gives SIGNOFF PASS and
+every own check passes. From a clean clone it takes about two and a half hours on 15 cores.
 
 The test command, which CI runs, is
 
     make ci
 
 It checks the replica table and the reference model, builds the documents, runs both benches
-with coverage and the mutation check through `signoff run --only`, takes the lane through global placement
-with its floorplan and scan check, proves that netlist equal to the RTL, and runs the early
-sign-off of each level.
+with coverage and the mutation check through `signoff run --only`, takes the lane through global
+placement with its floorplan and scan check, proves that netlist equal to the RTL, runs the early
+sign-off of each level, and runs the ECO's benches on the patched RTL and against the frozen
+one. It took 26 minutes from a clean clone at commit 2a8874c.
