@@ -444,8 +444,8 @@ and 521.208 by 208.44 um, are in the LEF.
 Open items
 ==========
 
-The chip takes over these open items of the block. The tool items are kept in the sign-off's
-pending list, and the others are listed in the README's status table and in the run records.
+The chip takes over these items of the block. None is on the sign-off's pending list, which is
+empty; they are listed in the README and in the run records.
 
 .. list-table::
    :header-rows: 1
@@ -482,5 +482,6 @@ pending list, and the others are listed in the README's status table and in the 
        clock arrival of the port budgets. A chip without it must replace those reference pins.
    * - late change
      - The ``eco`` variant holds the patched lane in all eight placements of the frozen top
-       layout. Its sign-off at both levels is open in the README's status table, and
-       ``make check-flat-timing-eco`` times it flat in the same way as the frozen layouts.
+       layout. It signs off at both levels (``pss_lane_eco`` and ``pss_top_eco``,
+       run r10), and ``make check-flat-timing-eco`` times it flat in all eight placements in the
+       same way as the frozen layouts.
