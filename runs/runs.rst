@@ -119,3 +119,13 @@ cell area without taps, in um². A run's record is the .rst file named in the fi
      - 0
      - 0 router markers, DRC pass
      - 3,249.4 / 3,639.4 (ECO lane 3,266.5)
+   * - `r11 <r11_release.rst>`_
+     - 3d9ac91
+     - both, frozen and ECO, release runs on r10's build
+     - signoff run --release: SIGNOFF PASS at all four configurations
+     - as r10
+     - 0
+     - as r10
+     - 0
+     - as r10
+     - as r10

@@ -14,7 +14,8 @@ registers in [doc/interface.rst](doc/interface.rst), the plan's review in
 **Status: signed off.** `make signoff` from a clean clone (run r10, commit 3d9ac91) gives
 SIGNOFF PASS for the lane (`pss_lane`) and the top (`pss_top`), and for the late change (ECO) at
 both levels (`pss_lane_eco`, `pss_top_eco`); every own check passes, and the pending list is
-empty.
+empty. The release runs (r11) pass at all four configurations: this is release 1.0, described at
+the end.
 
 The RTL is frozen at commit fad4b12. A later RTL change names, in its commit, the report, review
 finding or failing test that calls for it; the late change lives as patches in eco/ and is
@@ -97,3 +98,21 @@ with coverage and the mutation check through `signoff run --only`, takes the lan
 placement with its floorplan and scan check, proves that netlist equal to the RTL, runs the early
 sign-off of each level, and runs the ECO's benches on the patched RTL and against the frozen
 one. It took 26 minutes from a clean clone at commit 2a8874c.
+
+## Release 1.0
+
+Release 1.0 is the commit that records run r11. It holds the frozen design (RTL frozen at
+fad4b12), the late change as patches in eco/ with its scripted layout stage (flow/eco*.tcl), the
+sign-off configurations of both levels in both variants, and the flow, constraints, benches and
+own checks that rebuild them. `make signoff` builds and signs it off from a clean clone (r10,
+commit 3d9ac91), and `make handoff` writes the hand-off views of both levels, frozen and ECO,
+with the assembled chip GDS ([doc/integration.rst](doc/integration.rst)).
+
+- Release runs (`signoff run --release`, r11): pss_lane SIGNOFF PASS, pss_lane_eco SIGNOFF
+  PASS, pss_top SIGNOFF PASS, pss_top_eco SIGNOFF PASS; nothing open.
+- The ECO: 432 hold-register inputs changed behind `part_shift`; 322 cells added (3 on spares, 81
+  from repair), 213 removed, none resized or moved, 674 nets rerouted; lane setup +35.1 ps and
+  hold +9.8 ps as before; flat timing in all eight placements within 0.3 ps of the frozen
+  design; the six new bench runs pass on the patched RTL and fail on the frozen one.
+- Open: nothing on the pending list. The items listed under "Open and listed" above go with the
+  release.
