@@ -1,6 +1,17 @@
 LEVEL ?= pss_lane
 .DEFAULT_GOAL := ci-flow
+# GRADE=fast builds the 1.25 GHz grade (0.800 ns) in build/LEVEL_fast, from constraints/fast and
+# the patched sources; without it, the 1.125 GHz design of release 1.0
+GRADE ?=
+ifeq ($(GRADE),fast)
+BUILD ?= build/$(LEVEL)_fast
+SDC_DIR := constraints/fast
+else ifeq ($(GRADE),)
 BUILD ?= build/$(LEVEL)
+SDC_DIR := constraints
+else
+$(error GRADE is fast or empty, not $(GRADE))
+endif
 LOGS := $(BUILD)/logs
 REPORTS := $(BUILD)/reports
 THREADS := 4
@@ -12,8 +23,12 @@ STAGE := flow/stage.sh
 
 include tools/tools.mk
 
-# libraries
+# libraries: the 1.25 GHz grade may also take SLVT, at most 35 % of the cells (check-vt-share)
+ifeq ($(GRADE),fast)
+VT := LVT RVT SLVT
+else
 VT := LVT RVT
+endif
 VT_TAGS := $(patsubst %VT,%,$(VT))
 cell_libs = $(foreach vt,$(VT), \
   $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
@@ -35,13 +50,15 @@ export FLOW_MACRO_LIB := $(MACRO_LIB)
 export FLOW_LEFS := $(LEF_DIR)/asap7_tech_1x_201209.lef \
   $(foreach tag,$(VT_TAGS),$(LEF_DIR)/asap7sc7p5t_28_$(tag)_1x_220121a.lef) $(MACRO_LEF)
 export FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFLQN* DFFASRHQNx1_* DHL* DLL* ICG*
-export FLOW_SDC := constraints/$(LEVEL)_flow.sdc
-SDC_FILES := $(wildcard constraints/$(LEVEL)_*.sdc)
+export FLOW_SDC := $(SDC_DIR)/$(LEVEL)_flow.sdc
+SDC_FILES := $(wildcard $(SDC_DIR)/$(LEVEL)_*.sdc)
 
 # synthesis
-RTL := $(if $(wildcard designs/$(LEVEL).json), \
-  $(filter rtl/%,$(shell jq -r '.files[]' designs/$(LEVEL).json)), \
-  $(sort $(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv))))
+# (the 1.25 GHz grade reads the patched copy that `make eco-src` writes)
+RTL_ROOT := $(if $(filter fast,$(GRADE)),build/eco/src/)
+RTL := $(if $(wildcard $(RTL_ROOT)designs/$(LEVEL).json), \
+  $(filter $(RTL_ROOT)rtl/%,$(shell jq -r '.files[]' $(RTL_ROOT)designs/$(LEVEL).json)), \
+  $(sort $(wildcard $(RTL_ROOT)rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard $(RTL_ROOT)rtl/*.sv))))
 export FLOW_RTL := $(RTL)
 export FLOW_SYNTH_BLACKBOXES ?=
 export FLOW_SYNTH_DONT_USE := $(filter-out ICG*,$(FLOW_DONT_USE)) SDF*
@@ -51,6 +68,11 @@ ifeq ($(LEVEL),pss_lane)
 # floorplan: 320 rows, the height of four banks, and a width for 54 % utilization
 export FLOW_CORE_ROWS := 320
 export FLOW_UTILIZATION := 54
+# the 1.25 GHz grade keeps the released outline whatever its netlist's area: the core's width is
+# pinned, and the starting utilization is reported, not aimed at
+ifeq ($(GRADE),fast)
+export FLOW_CORE_WIDTH := 120.96
+endif
 export FLOW_WIDTH_STEP := 1.728
 export FLOW_CORE_MARGIN := 0.108 0.27
 export FLOW_BANK_MASTER := $(BANK_MASTER)
@@ -194,7 +216,7 @@ FINAL := $(BUILD)/6_final
 VIEWS := $(BUILD)/views
 VIEWS_SOURCE ?= 6_final
 export FLOW_LIBS_TYPICAL := $(strip $(call cell_libs,TT) $(MACRO_LIB))
-export FLOW_VIEWS_SDC := constraints/$(LEVEL)_views.sdc
+export FLOW_VIEWS_SDC := $(SDC_DIR)/$(LEVEL)_views.sdc
 
 .PHONY: cts route finish views gds signoff-lane routed-picture
 

@@ -58,8 +58,15 @@ if {$netlist eq "NULL"} {
   result "utilization, netlist" [list "the floorplan did not record the netlist's cell area"] ""
 } else {
   set sized [expr {100 * ([$netlist getValue] + $taps + $macros) / $core_area}]
-  set text [format "%.2f %% of the core at synthesis (target %s %%)" $sized $::env(FLOW_UTILIZATION)]
-  result "utilization, netlist" [expr {abs($sized - $::env(FLOW_UTILIZATION)) <= 0.5 ? {} : [list $text]}] $text
+  if {[info exists ::env(FLOW_CORE_WIDTH)] && $::env(FLOW_CORE_WIDTH) ne ""} {
+    # a pinned outline: the starting utilization is reported, the placed one below is held
+    set text [format "%.2f %% of the core at synthesis (outline pinned at %s um wide; %s %% sized it first)" \
+      $sized $::env(FLOW_CORE_WIDTH) $::env(FLOW_UTILIZATION)]
+    result "utilization, netlist" {} $text
+  } else {
+    set text [format "%.2f %% of the core at synthesis (target %s %%)" $sized $::env(FLOW_UTILIZATION)]
+    result "utilization, netlist" [expr {abs($sized - $::env(FLOW_UTILIZATION)) <= 0.5 ? {} : [list $text]}] $text
+  }
 }
 set placed [expr {100 * ($cells + $taps + $macros) / $core_area}]
 set text [format "%.2f %% of the core (at most %s %%)" $placed $::env(FLOW_MAX_UTILIZATION)]

@@ -57,6 +57,13 @@ for {set pass 0} {$pass < 4} {incr pass} {
   set core_width [expr {($cell_area + $macro_area + $tap_estimate) / $utilization / $core_height}]
 }
 set core_width [expr {round($core_width / $step) * $step}]
+# a pinned width (FLOW_CORE_WIDTH) keeps an earlier outline whatever the netlist's area; the
+# utilization that it starts at is then reported, not aimed at
+if {[info exists ::env(FLOW_CORE_WIDTH)] && $::env(FLOW_CORE_WIDTH) ne ""} {
+  puts [format "core width pinned at %s um (%.3f um for %s %%)" $::env(FLOW_CORE_WIDTH) $core_width \
+    $::env(FLOW_UTILIZATION)]
+  set core_width $::env(FLOW_CORE_WIDTH)
+}
 puts [format "core %.3f x %.3f um, aspect %.2f" $core_width $core_height [expr {$core_width / $core_height}]]
 
 # a margin of one row and two sites keeps the edge rails of the core inside the die
