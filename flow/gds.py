@@ -49,5 +49,10 @@ for cell in merged.each_cell():
 if errors:
     sys.exit(1)
 
-merged.write(gds_file)
+# no time stamps in the library and structure headers (they read as zero), so that the same
+# layout always gives the same bytes
+save = db.SaveLayoutOptions()
+save.format = "GDS2"
+save.gds2_write_timestamps = False
+merged.write(gds_file, save)
 print(f"wrote {gds_file}: {merged.cells()} cells")
