@@ -34,4 +34,5 @@ early-all:
 	$(MAKE) synth LEVEL=pss_top
 	signoff run signoff/pss_top.toml --early build/pss_top/1_synth.v --out $(SIGNOFF_OUT)/pss_top.early -j $(THREADS)
 
-ci: replica-check model-check docs-check bench mutants ci-flow equivalence early-all eco-bench eco-bench-frozen
+ci: replica-check model-check docs-check bench mutants ci-flow equivalence early-all eco-bench eco-bench-frozen \
+  fast-sdc fast-lane-early

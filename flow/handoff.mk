@@ -1,4 +1,4 @@
-# hand-off of both levels, frozen and eco, in build/handoff/VARIANT/LEVEL
+# hand-off of both levels, frozen, eco and the 1.25 GHz grade (fast), in build/handoff/VARIANT/LEVEL
 HANDOFF := build/handoff
 HANDOFF_LANE ?= build/pss_lane
 HANDOFF_TOP ?= build/pss_top
@@ -8,10 +8,11 @@ HANDOFF_ECO_TOP := build/pss_top_eco
 # the targets that bring each variant's layouts up to date; empty hands off the builds as they stand
 HANDOFF_FROZEN_LAYOUTS ?= handoff-frozen-layouts
 HANDOFF_ECO_LAYOUTS ?= eco-lane eco-top
+HANDOFF_FAST_LAYOUTS ?= fast-top
 
-.PHONY: handoff handoff-frozen handoff-eco handoff-frozen-layouts handoff-variant
+.PHONY: handoff handoff-frozen handoff-eco handoff-fast handoff-frozen-layouts handoff-variant
 
-handoff: handoff-frozen handoff-eco
+handoff: handoff-frozen handoff-eco handoff-fast
 
 handoff-frozen-layouts:
 	$(MAKE) LEVEL=pss_lane BUILD=$(HANDOFF_LANE) views gds
@@ -24,6 +25,10 @@ handoff-frozen: $(HANDOFF_FROZEN_LAYOUTS)
 handoff-eco: $(HANDOFF_ECO_LAYOUTS)
 	$(MAKE) LEVEL=pss_top LANE_BUILD=$(HANDOFF_ECO_LANE) HANDOFF_TOP_BUILD=$(HANDOFF_ECO_TOP) \
 	  HANDOFF_VARIANT=eco handoff-variant
+
+handoff-fast: $(HANDOFF_FAST_LAYOUTS)
+	$(MAKE) GRADE=fast LEVEL=pss_top BUILD=$(FAST_TOP_BUILD) LANE_BUILD=$(FAST_LANE_BUILD) \
+	  HANDOFF_TOP_BUILD=$(FAST_TOP_BUILD) HANDOFF_VARIANT=fast handoff-variant
 
 ifeq ($(LEVEL),pss_top)
 
@@ -55,7 +60,7 @@ HANDOFF_LANE_FILES = \
   $(foreach corner,$(HANDOFF_CORNERS),$(LANE_VIEWS)/$(LANE)_$(corner).lib $(LANE)/$(LANE)_$(corner).lib) \
   $(LANE_VIEWS)/$(LANE).v $(LANE)/$(LANE).v \
   $(foreach corner,$(HANDOFF_CORNERS),$(LANE_VIEWS)/$(LANE)_$(corner).spef $(LANE)/$(LANE)_$(corner).spef) \
-  $(foreach sdc,func shift clocks ports,constraints/$(LANE)_$(sdc).sdc $(LANE)/$(LANE)_$(sdc).sdc)
+  $(foreach sdc,func shift clocks ports,$(SDC_DIR)/$(LANE)_$(sdc).sdc $(LANE)/$(LANE)_$(sdc).sdc)
 HANDOFF_TOP_FILES = \
   $(or $(HANDOFF_BUILD_DB),$(HANDOFF_TOP_DB)) $(TOP)/$(TOP).odb \
   $(HANDOFF_TOP_DEF) $(TOP)/$(TOP).def \
@@ -64,7 +69,7 @@ HANDOFF_TOP_FILES = \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP_VIEWS)/$(TOP)_$(corner).lib $(TOP)/$(TOP)_$(corner).lib) \
   $(HANDOFF_TOP_BUILD)/6_final.v $(TOP)/$(TOP).v \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP_VIEWS)/$(TOP)_$(corner).spef $(TOP)/$(TOP)_$(corner).spef) \
-  $(foreach sdc,func shift,constraints/$(TOP)_$(sdc).sdc $(TOP)/$(TOP)_$(sdc).sdc) \
+  $(foreach sdc,func shift,$(SDC_DIR)/$(TOP)_$(sdc).sdc $(TOP)/$(TOP)_$(sdc).sdc) \
   $(HANDOFF_WORK)/$(TOP)_chip.gds $(TOP)/$(TOP)_chip.gds
 HANDOFF_FILES = $(HANDOFF_LANE_FILES) $(HANDOFF_TOP_FILES)
 HANDOFF_SOURCES = $(foreach index,$(shell seq 1 2 $(words $(HANDOFF_FILES))),$(word $(index),$(HANDOFF_FILES)))

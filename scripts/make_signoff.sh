@@ -1,7 +1,8 @@
 #!/bin/bash
 # Sign-off of the whole design, as `make signoff` runs it: both levels built to GDS, the sign-off
 # command whole on each level and the project's own checks, then the late change (ECO) on the
-# frozen layouts with its own whole runs, and the hand-off views. Every step runs even when an
+# frozen layouts with its own whole runs, then the 1.25 GHz grade (GRADE=fast) built from scratch
+# with its whole runs and own checks, and the hand-off views of all three. Every step runs even when an
 # earlier one failed, as far as its inputs exist; the summary lists each step's result, and the
 # exit status is 0 only when every level gives SIGNOFF PASS and every own check passes.
 #
@@ -81,11 +82,25 @@ whole signoff/pss_lane_eco.toml
 whole signoff/pss_top_eco.toml &
 top_run=$!
 step "flat timing, ECO" $out/logs/flat_timing_eco.log make THREADS=$threads check-flat-timing-eco
+step "pss_lane_fast layout" $out/logs/pss_lane_fast_layout.log make THREADS=$threads fast-lane
+wait $top_run
+
+# the 1.25 GHz grade: the fast lane's sign-off beside the fast top's layout, then the fast top's
+# sign-off beside the grade's own checks
+whole signoff/pss_lane_fast.toml &
+lane_run=$!
+step "pss_top_fast layout" $out/logs/pss_top_fast_layout.log make THREADS=$threads fast-top
+wait $lane_run
+whole signoff/pss_top_fast.toml &
+top_run=$!
+step "own checks, fast" $out/logs/own_checks_fast.log make THREADS=$threads own-checks-fast
 wait $top_run
 step "hand-off views" $out/logs/handoff.log make THREADS=$threads handoff
 
 # the summary, with each own check's line
 grep -h . build/checks/*.txt 2>/dev/null | sed 's/^/    /' >> $summary.tmp
+echo "  1.25 GHz grade:" >> $summary.tmp
+grep -h . build/checks_fast/*.txt 2>/dev/null | sed 's/^/    /' >> $summary.tmp
 mv $summary.tmp $summary
 echo "[$(stamp)] make signoff: summary in $summary"
 cat $summary
