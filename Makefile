@@ -114,7 +114,7 @@ SYNTH_NETLIST := $(BUILD)/1_synth.v
 PLACED := $(BUILD)/$(FLOW_PLACED_STAGE)
 
 .PHONY: synth floorplan scan-replace pdn place-initial scan-stitch place spares reports picture \
-        check-floorplan ci-flow early flow-env clean-level
+        check-floorplan ci-flow early flow-env clean-level path-classes
 
 synth:
 	@$(STAGE) 1_synth $(LOGS)/1_synth.log "$(RTL) $(SDC_FILES) $(SYNTH_SCRIPT) $(SYNTH_INPUTS)" \
@@ -184,6 +184,14 @@ flow-env:
 
 clean-level:
 	rm -rf $(BUILD)
+
+# worst slack of each class of paths of the routed level (6_final), setup at SS and hold at FF,
+# on the flow's constraints, in reports/path_classes_CORNER.txt (flow/path_classes.tcl)
+path-classes:
+	@mkdir -p $(LOGS)
+	env CLASSES_CORNER=ss CLASSES_SDC=$(FLOW_SDC) $(LAYOUT) flow/path_classes.tcl > $(LOGS)/path_classes_ss.log
+	env CLASSES_CORNER=ff CLASSES_SDC=$(FLOW_SDC) $(LAYOUT) flow/path_classes.tcl > $(LOGS)/path_classes_ff.log
+	@cat $(REPORTS)/path_classes_ss.txt $(REPORTS)/path_classes_ff.txt
 
 include ci.mk
 

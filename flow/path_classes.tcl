@@ -1,9 +1,10 @@
 # Worst slack of each class of paths in a routed level, at one corner a session: setup at SS or
-# hold at FF, on the level's extracted wires and its func constraints. The classes follow the
+# hold at FF, on the level's extracted wires and the given constraints. The classes follow the
 # pipeline: bank reads and writes, the lane's stages, the spine's stages, ports and the lanes'
 # edges. Written to reports/path_classes_CORNER.txt.
 #
-# env: FLOW_* of the level (make flow-env), CLASSES_CORNER ss or ff, CLASSES_SDC the func SDC
+# env: FLOW_* of the level (make flow-env), CLASSES_CORNER ss or ff, CLASSES_SDC the constraints
+# (the flow's: the layout tool's timer reads some paths too slow under the func mode's case analysis)
 source [file join [file dirname [info script]] common.tcl]
 set corner $::env(CLASSES_CORNER)
 foreach lib $::env([dict get {ss FLOW_LIBS_SLOW ff FLOW_LIBS_FAST} $corner]) {
@@ -53,7 +54,7 @@ if {$level eq "pss_lane"} {
 }
 
 set out [open $reports/path_classes_$corner.txt w]
-puts $out [format "# %s, %s at %s, func constraints %s" $level [dict get {max setup min hold} $delay] \
+puts $out [format "# %s, %s at %s, constraints %s" $level [dict get {max setup min hold} $delay] \
   [string toupper $corner] $::env(CLASSES_SDC)]
 puts $out [format "%-40s %10s  %s" class "slack ps" "worst path (start -> end)"]
 foreach {name arguments} $classes {
