@@ -391,11 +391,12 @@ analysis takes its sources only there, so a lane fed in any other way is outside
 Hand-off views
 ==============
 
-``make handoff`` writes the views of both levels in two variants, ``frozen`` from the frozen
-layouts (build/pss_lane and build/pss_top) and ``eco`` from the late change (build/pss_lane_eco
-and build/pss_top_eco). Each variant goes to build/handoff/VARIANT/pss_lane and
+``make handoff`` writes the views of both levels in three variants, ``frozen`` from the frozen
+layouts (build/pss_lane and build/pss_top), ``eco`` from the late change (build/pss_lane_eco
+and build/pss_top_eco) and ``fast`` from the 1.25 GHz grade (build/pss_lane_fast and
+build/pss_top_fast). Each variant goes to build/handoff/VARIANT/pss_lane and
 build/handoff/VARIANT/pss_top, and build/handoff/VARIANT/MANIFEST.txt lists every file with its
-size and sha256. ``make handoff-frozen`` and ``make handoff-eco`` write one variant. Before
+size and sha256. ``make handoff-frozen``, ``make handoff-eco`` and ``make handoff-fast`` write one variant. Before
 packing, each brings its layouts up to date, the frozen one with ``make LEVEL=pss_lane views
 gds`` and ``make LEVEL=pss_top top-layout`` and the late change with ``make eco-lane eco-top``.
 With ``HANDOFF_FROZEN_LAYOUTS`` or ``HANDOFF_ECO_LAYOUTS`` set empty, a variant takes the builds
@@ -440,6 +441,43 @@ the lane routed, and the bank abutment markers, section Timing views) and 870.4 
 against 888.8 ps. The Liberty area of each level is the sum of its cell and macro areas (6,001
 um² for the lane and 51,650 um² for the top), not its outline. The outlines, 121.176 by 86.94 um
 and 521.208 by 208.44 um, are in the LEF.
+
+The 1.25 GHz grade
+==================
+
+A second grade of both levels runs ``clk`` at 1.25 GHz (0.800 ns) with the released function:
+the frozen RTL with the late change, synthesized and laid out from scratch (``make fast-lane
+fast-top``, in build/pss_lane_fast and build/pss_top_fast, run r12). The chip's floorplan takes
+either grade unchanged.
+
+What does not change for the integrator:
+
+- the outlines (lane 121.176 by 86.94 um, top 521.208 by 208.44 um), every pin's position, layer
+  and order, the power straps and their feed points (flow/power_stubs.toml, flow/bumps.toml); the
+  sign-off's frozen check holds ports, pins, pin order and outline to the 1.125 GHz layouts;
+- ``ring_clk`` at 50 MHz, the shift mode at 10 ns, the resets and the scan chains;
+- the top's port budgets, which stay in nanoseconds: sample port 400 ps, candidate port 445 ps,
+  ring 8 ns;
+- six cycles per offset, and three register stages from every lane's result to its summing
+  register.
+
+What differs:
+
+- ``clk`` is 800 ps. The constraints of the grade are in constraints/fast/, generated from the
+  1.125 GHz ones by scripts/fast_sdc.sh: the clock, and the bounds counted in it (the reset ports
+  and the crossings between ``clk`` and ``ring_clk`` at 800 ps, ``scan_en`` at 8 ns).
+- The lane's port budgets stay at 55% of the period outside the lane, now 440 ps in ``func``
+  on ``clk`` (360 ps inside), 11 ns on ``ring_clk`` and 5.5 ns in ``shift``, at every corner.
+- Cells of the SLVT flavour are used (7.5% of the lane's cells, 9.3% of the spine's, 7.7% of the
+  whole), so the GDS and the lane's LEF carry SLVT implant layers; the lane's LEF adds them as
+  obstructions over the whole outline and is otherwise the 1.125 GHz lane's, pin for pin.
+- Timing is thinner: flat in all eight placements, setup +8.4 ps at SS and hold +7.2 ps at FF;
+  the thinnest lane crossing is u_lane5's hold at FF, +11.6 ps. The SS timing models state a
+  minimum ``clk`` period of 779.6 ps for the lane and 792.9 ps for the top.
+- Power: the lane is 27.95 mW with its banks at 2.22 mW each (the specified 2 mW at 1.125 GHz,
+  scaled to the clock), which the fast top's drop takes for each lane.
+- ``make handoff`` writes the grade's views as the variant ``fast`` (build/handoff/fast), with the
+  same files as the other variants and the grade's constraints.
 
 Open items
 ==========

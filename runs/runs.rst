@@ -129,3 +129,13 @@ cell area without taps, in um². A run's record is the .rst file named in the fi
      - 0
      - as r10
      - as r10
+   * - `r12 <r12_fast_grade.rst>`_
+     - f57759b
+     - both, 1.25 GHz grade (0.800 ns), built from scratch
+     - SIGNOFF PASS at pss_lane_fast and pss_top_fast; own checks of the grade pass
+     - +22.8 / +19.2
+     - 0
+     - +9.8 / +9.5
+     - lane 1, top 2,003 over the adjusted capacity (all with free tracks)
+     - 0 router markers, DRC pass
+     - 3,322.4 / 3,571.3

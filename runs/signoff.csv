@@ -27,6 +27,20 @@ pss_lane_eco,setup_slack_ns,0.035069
 pss_lane_eco,synth_cells,17529
 pss_lane_eco,timed_endpoints,19758
 pss_lane_eco,wire_length_um,108612
+pss_lane_fast,bench_cycles_per_offset,6
+pss_lane_fast,cell_area_um2,3322.42
+pss_lane_fast,core_area_um2,7371.65
+pss_lane_fast,die_area_um2,10535
+pss_lane_fast,excepted_endpoints,48
+pss_lane_fast,exceptions,7
+pss_lane_fast,hold_slack_ns,0.009789
+pss_lane_fast,max_delays_ns,10.8
+pss_lane_fast,period_ns,0.8
+pss_lane_fast,power_mw,56.0094
+pss_lane_fast,setup_slack_ns,0.022811
+pss_lane_fast,synth_cells,17951
+pss_lane_fast,timed_endpoints,19758
+pss_lane_fast,wire_length_um,105861
 pss_top,bench_cycles_per_offset,6
 pss_top,cell_area_um2,3639.37
 pss_top,core_area_um2,108180
@@ -55,3 +69,17 @@ pss_top_eco,setup_slack_ns,0.030637
 pss_top_eco,synth_cells,15433
 pss_top_eco,timed_endpoints,22100
 pss_top_eco,wire_length_um,362394
+pss_top_fast,bench_cycles_per_offset,6
+pss_top_fast,cell_area_um2,3571.31
+pss_top_fast,core_area_um2,108180
+pss_top_fast,die_area_um2,108641
+pss_top_fast,excepted_endpoints,352
+pss_top_fast,exceptions,20
+pss_top_fast,hold_slack_ns,0.009466
+pss_top_fast,max_delays_ns,0.8
+pss_top_fast,period_ns,0.8
+pss_top_fast,power_mw,227.828
+pss_top_fast,setup_slack_ns,0.019231
+pss_top_fast,synth_cells,15316
+pss_top_fast,timed_endpoints,22100
+pss_top_fast,wire_length_um,363635

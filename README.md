@@ -17,6 +17,13 @@ both levels (`pss_lane_eco`, `pss_top_eco`); every own check passes, and the pen
 empty. The release runs (r11) pass at all four configurations: this is release 1.0, described at
 the end.
 
+**1.25 GHz grade (0.800 ns), run r12:** the released function built from scratch at 0.800 ns on
+the released outlines and pins (`GRADE=fast`, signoff/pss_lane_fast.toml and pss_top_fast.toml).
+Both levels give SIGNOFF PASS (`pss_lane_fast`, `pss_top_fast`) with flat timing met in all eight
+placements, and every own check passes on the grade. Release 1.1, which
+needs a clean `make signoff` of both grades and the release runs of all six configurations, is
+not recorded yet (see "Release 1.1" at the end).
+
 The RTL is frozen at commit fad4b12. A later RTL change names, in its commit, the report, review
 finding or failing test that calls for it; the late change lives as patches in eco/ and is
 applied to a copy of the sources.
@@ -40,6 +47,16 @@ applied to a copy of the sources.
 | DRC, LVS, routing | no marker | both levels: DRC and LVS pass, 0 router markers | r10 | met |
 | gate-level simulation | workload on the final netlists | lane 8 of 8, top 16 of 16 | r10 | met |
 | late change (ECO) | patched lane signs off at both levels; flat timing in all eight placements | ECO lane SIGNOFF PASS (322 cells added, 213 removed, none moved, 674 nets rerouted; setup +35.1 ps, hold +9.8 ps); ECO top SIGNOFF PASS; flat in all eight placements setup +23.3 ps, hold +7.7 ps, within 0.3 ps of the frozen design | r10 | met |
+| **1.25 GHz grade** | | | | |
+| main clock, setup at SS | slack >= 0 at 0.800 ns | lane +22.8 ps, top +19.2 ps (sign-off); flat +8.4 ps | r12 (f57759b) | met |
+| hold at FF | slack >= 0 | lane +9.8 ps, top +9.5 ps; flat +7.2 ps, +11.6 ps across a lane boundary (u_lane5) | r12 | met |
+| shift mode, 10 ns | slack >= 0 | flat setup +176.5 ps, hold +11.1 ps | r12 (`make own-checks-fast`) | met |
+| cycles per offset | at most 6 | 6, measured by both benches | r12 | met |
+| outlines (goal) | the released ones | lane 10,535 um², core 120.96 x 86.40 um pinned, ports, pins and order kept (frozen check); top 108,640 um², the same, frozen check passes | r12 | met |
+| utilization | 70% placed | lane starts at 54.68% (1.125 GHz: 54.11%) and places at 59.75% | r12 | met |
+| cells | lane ceiling 44,000, spine 30,000 | lane 17,951 synthesized, 20,098 routed (715 hold buffers); spine 15,316 synthesized, 21,752 routed (2,360 hold buffers) | r12 | within the ceilings |
+| threshold shares | SLVT at most 35% | lane 70.0% RVT, 22.5% LVT, 7.5% SLVT; spine 78.6 / 12.2 / 9.3%; whole 7.7% SLVT | r12 (`make own-checks-fast`) | met |
+| power and IR drop | lane 0.5%, top 2.5% | lane 56.0 mW in its own run (banks at Liberty plus 2.22 mW), 27.95 mW with banks at 2.22 mW; lane drop 0.381%; top 227.8 mW with 28 mW a lane, drop 1.81% | r12 | met |
 
 Figures that depend on the banks' single typical Liberty view are estimates, as the sign-off
 command notes. The run table and the record of each run are in [runs/](runs/runs.rst), with
@@ -50,6 +67,16 @@ items that the chip inherits, are in [doc/integration.rst](doc/integration.rst).
 ### Open and listed
 
 - Nothing is on the pending list (signoff/pending is empty).
+- 1.25 GHz grade: release 1.1 is not recorded; the clean `make signoff` of both grades and the
+  release runs of the six configurations have not been run (run r12 lists what has).
+- 1.25 GHz grade: flat setup is +8.4 ps at SS and hold +7.2 ps at FF, thinner than 1.0's; the
+  thinnest lane crossing is u_lane5's hold at FF, +11.6 ps (r12).
+- 1.25 GHz grade: the lane's power run takes the bench's workload at 0.8 ns by plusarg; the
+  other bench runs and the gate-level workload check run at the bench's default 0.8888 ns, which
+  is without delays and does not change their result.
+- The layout tool's timer, with `scan_en` held by case analysis, reads some paths of the lane
+  180 ps slower than the sign-off and the open timer do (r12): the flat check runs in the open
+  timer, and the class report of r12 on the flow's constraints.
 - Surviving mutants, each analysed in the records of runs r07 and r10: top 2, 21, 96 and 106, lane 92
   (frozen) and 30 (ECO lane). None changes a port under the inputs that the specification allows,
   or none is reachable from the top.
@@ -79,15 +106,22 @@ a link to a cache folder; every stage reruns when the content of its inputs chan
     make LEVEL=pss_top top-layout        # top: synthesis to GDS on the lane's views
     make own-checks                      # the project's own checks (checks/README.rst)
     make eco-top                         # the late change: ECO lane on the frozen lane, assembly
-    make handoff                         # views of both levels, frozen and ECO (doc/integration.rst)
+    make handoff                         # views of both levels, frozen, ECO and fast (doc/integration.rst)
+    make fast-lane fast-top              # the 1.25 GHz grade (GRADE=fast) to GDS, both levels
+    make own-checks-fast                 # the own checks on the 1.25 GHz grade
     signoff run signoff/pss_lane.toml    # whole sign-off of a level (pss_top after pss_lane)
 
 `make signoff` builds both levels to GDS, runs the sign-off command whole on each (DRC and
 mutants included) and the own checks, then builds the ECO lane and assembly, runs the ECO's
 benches on the patched RTL and against the frozen one, signs off `pss_lane_eco` and
 `pss_top_eco` whole with flat timing of the ECO in all eight placements, and builds the hand-off
-views. It writes build/signoff/summary.txt and fails unless every level gives SIGNOFF PASS and
-every own check passes. From a clean clone it takes about two and a half hours on 15 cores.
+views. It then builds the 1.25 GHz grade from scratch, signs off `pss_lane_fast` and
+`pss_top_fast` whole and runs the grade's own checks, and writes the hand-off views of all three
+variants. It writes build/signoff/summary.txt and fails unless every level gives SIGNOFF PASS and
+every own check passes. A clean run of release 1.0's part took 82 to 114 minutes on 15 cores
+(r10); the grade adds its two layouts (about 5 minutes), two whole sign-off runs (about 10 and 50
+minutes) and its own checks beside them, about an hour more. A clean run of the whole target
+has not been made yet: that estimate is not a measurement.
 
 The test command, which CI runs, is
 
@@ -97,7 +131,9 @@ It checks the replica table and the reference model, builds the documents, runs 
 with coverage and the mutation check through `signoff run --only`, takes the lane through global
 placement with its floorplan and scan check, proves that netlist equal to the RTL, runs the early
 sign-off of each level, and runs the ECO's benches on the patched RTL and against the frozen
-one. It took 26 minutes from a clean clone at commit 2a8874c.
+one. It took 26 minutes from a clean clone at commit 2a8874c. It now also checks that the grade's
+generated constraints are current and takes the fast lane through placement with its early
+sign-off (about four minutes more); that CI run is not recorded yet.
 
 ## Release 1.0
 
@@ -116,3 +152,14 @@ with the assembled chip GDS ([doc/integration.rst](doc/integration.rst)).
   design; the six new bench runs pass on the patched RTL and fail on the frozen one.
 - Open: nothing on the pending list. The items listed under "Open and listed" above go with the
   release.
+
+## Release 1.1 (not recorded)
+
+Release 1.1 adds the 1.25 GHz grade: both levels closed at 0.800 ns on the released outlines,
+pins and pin order, so that the chip's floorplan takes either grade, built by `make signoff`
+after release 1.0's design and handed off by `make handoff` (variant `fast`). Its record must be
+a clean `make signoff` from a fresh clone with an empty build folder and `signoff run --release`
+on all six configurations. Neither has been run yet, so release 1.1 is open; what has been run
+is listed in run r12. GDS files are now written without time stamps (flow/gds.py), so a rebuild
+gives the same bytes; that, too, awaits the clean run to be shown against r10's manifests.
+
