@@ -249,6 +249,14 @@ Sign-off figures beside 1.125 GHz
      - 1.61% (share 2.5%)
      - 1.81%
 
+Release run of the fast lane
+----------------------------
+
+``signoff run signoff/pss_lane_fast.toml --release`` on the same build: **SIGNOFF PASS**, 30
+passed, the record row compared (runs/excerpts/r12_pss_lane_fast_release.txt). The release runs
+of the other five configurations, and the clean ``make signoff`` that release 1.1 needs, were
+not run.
+
 Own checks of the grade
 =======================
 

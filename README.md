@@ -160,6 +160,6 @@ pins and pin order, so that the chip's floorplan takes either grade, built by `m
 after release 1.0's design and handed off by `make handoff` (variant `fast`). Its record must be
 a clean `make signoff` from a fresh clone with an empty build folder and `signoff run --release`
 on all six configurations. Neither has been run yet, so release 1.1 is open; what has been run
-is listed in run r12. GDS files are now written without time stamps (flow/gds.py), so a rebuild
+is listed in run r12, where `signoff run --release` on `pss_lane_fast` alone gives SIGNOFF PASS. GDS files are now written without time stamps (flow/gds.py), so a rebuild
 gives the same bytes; that, too, awaits the clean run to be shown against r10's manifests.
 
