@@ -139,3 +139,13 @@ cell area without taps, in um². A run's record is the .rst file named in the fi
      - lane 1, top 2,003 over the adjusted capacity (all with free tracks)
      - 0 router markers, DRC pass
      - 3,322.4 / 3,571.3
+   * - `r13 <r13_clean_signoff.rst>`_
+     - bdc2116
+     - both grades, frozen, ECO and 1.25 GHz, make signoff from a clean clone (186 minutes)
+     - SIGNOFF PASS at all six configurations; own checks of both grades pass
+     - as r10 and r12
+     - 0
+     - as r10 and r12
+     - as r10 and r12
+     - 0 router markers, DRC pass
+     - as r10 and r12
