@@ -149,3 +149,13 @@ cell area without taps, in um². A run's record is the .rst file named in the fi
      - as r10 and r12
      - 0 router markers, DRC pass
      - as r10 and r12
+   * - `r14 <r14_release.rst>`_
+     - bdc2116
+     - both grades, release runs on r13's build
+     - signoff run --release: SIGNOFF PASS at all six configurations
+     - as r13
+     - 0
+     - as r13
+     - as r13
+     - as r13
+     - as r13

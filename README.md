@@ -11,18 +11,18 @@ registers in [doc/interface.rst](doc/interface.rst), the plan's review in
 
 ![The routed top: lanes 0-3 above the spine, 4-7 mirrored below (run r07; r10 rebuilt it byte for byte)](runs/pictures/r07_pss_top_routed.png)
 
-**Status: signed off.** `make signoff` from a clean clone (run r10, commit 3d9ac91) gives
-SIGNOFF PASS for the lane (`pss_lane`) and the top (`pss_top`), and for the late change (ECO) at
-both levels (`pss_lane_eco`, `pss_top_eco`); every own check passes, and the pending list is
-empty. The release runs (r11) pass at all four configurations: this is release 1.0, described at
-the end.
+**Status: signed off, both grades.** `make signoff` from a clean clone (run r13, commit bdc2116,
+186 minutes) gives SIGNOFF PASS for the lane (`pss_lane`) and the top (`pss_top`), for the late
+change (ECO) at both levels (`pss_lane_eco`, `pss_top_eco`), and for the 1.25 GHz grade at both
+levels (`pss_lane_fast`, `pss_top_fast`); every own check of both grades passes, and the pending
+list is empty. Release 1.0 (runs r10 and r11) and release 1.1 (runs r13 and r14) are described
+at the end.
 
 **1.25 GHz grade (0.800 ns), run r12:** the released function built from scratch at 0.800 ns on
 the released outlines and pins (`GRADE=fast`, signoff/pss_lane_fast.toml and pss_top_fast.toml).
 Both levels give SIGNOFF PASS (`pss_lane_fast`, `pss_top_fast`) with flat timing met in all eight
-placements, and every own check passes on the grade. Release 1.1, which
-needs a clean `make signoff` of both grades and the release runs of all six configurations, is
-not recorded yet (see "Release 1.1" at the end).
+placements, and every own check passes on the grade; r13 rebuilt it from a clean clone with the
+same figures and files.
 
 The RTL is frozen at commit fad4b12. A later RTL change names, in its commit, the report, review
 finding or failing test that calls for it; the late change lives as patches in eco/ and is
@@ -30,7 +30,7 @@ applied to a copy of the sources.
 
 | target | limit | measured | run (commit) | state |
 |---|---|---|---|---|
-| main clock, setup at SS with 5% OCV, 27 ps | slack >= 0 at 0.8888 ns | lane +35.1 ps, top +30.6 ps (sign-off); flat +23.3 ps | r10 (3d9ac91) | met |
+| main clock, setup at SS with 5% OCV, 27 ps | slack >= 0 at 0.8888 ns | lane +35.1 ps, top +30.6 ps (sign-off); flat +23.3 ps | r10 (3d9ac91); equal in r13 (bdc2116) | met |
 | hold at FF, 8 ps | slack >= 0 | lane +9.8 ps, top +9.4 ps; flat +7.7 ps, +8.2 ps across a lane boundary (u_lane1) | r10 | met |
 | shift mode, 10 ns | slack >= 0 | flat setup +223.6 ps, hold +7.7 ps | r10 (`make check-flat-timing`) | met |
 | cycles per offset | at most 8 | 6, measured by both benches | r10 | met |
@@ -48,7 +48,7 @@ applied to a copy of the sources.
 | gate-level simulation | workload on the final netlists | lane 8 of 8, top 16 of 16 | r10 | met |
 | late change (ECO) | patched lane signs off at both levels; flat timing in all eight placements | ECO lane SIGNOFF PASS (322 cells added, 213 removed, none moved, 674 nets rerouted; setup +35.1 ps, hold +9.8 ps); ECO top SIGNOFF PASS; flat in all eight placements setup +23.3 ps, hold +7.7 ps, within 0.3 ps of the frozen design | r10 | met |
 | **1.25 GHz grade** | | | | |
-| main clock, setup at SS | slack >= 0 at 0.800 ns | lane +22.8 ps, top +19.2 ps (sign-off); flat +8.4 ps | r12 (f57759b) | met |
+| main clock, setup at SS | slack >= 0 at 0.800 ns | lane +22.8 ps, top +19.2 ps (sign-off); flat +8.4 ps | r12 (f57759b); equal in r13 (bdc2116) | met |
 | hold at FF | slack >= 0 | lane +9.8 ps, top +9.5 ps; flat +7.2 ps, +11.6 ps across a lane boundary (u_lane5) | r12 | met |
 | shift mode, 10 ns | slack >= 0 | flat setup +176.5 ps, hold +11.1 ps | r12 (`make own-checks-fast`) | met |
 | cycles per offset | at most 6 | 6, measured by both benches | r12 | met |
@@ -67,25 +67,28 @@ items that the chip inherits, are in [doc/integration.rst](doc/integration.rst).
 ### Open and listed
 
 - Nothing is on the pending list (signoff/pending is empty).
-- 1.25 GHz grade: release 1.1 is not recorded; the clean `make signoff` of both grades and the
-  release runs of the six configurations have not been run (run r12 lists what has).
 - 1.25 GHz grade: flat setup is +8.4 ps at SS and hold +7.2 ps at FF, thinner than 1.0's; the
   thinnest lane crossing is u_lane5's hold at FF, +11.6 ps (r12).
 - 1.25 GHz grade: the lane's power run takes the bench's workload at 0.8 ns by plusarg; the
   other bench runs and the gate-level workload check run at the bench's default 0.8888 ns, which
   is without delays and does not change their result.
+- 1.25 GHz grade: the fast top's global route ended 2,003 tracks over the adjusted capacity
+  (every edge with free tracks), against 294 for the 1.125 GHz top; detailed routing finished
+  with no violation (r12).
 - The layout tool's timer, with `scan_en` held by case analysis, reads some paths of the lane
   180 ps slower than the sign-off and the open timer do (r12): the flat check runs in the open
   timer, and the class report of r12 on the flow's constraints.
 - Surviving mutants, each analysed in the records of runs r07 and r10: top 2, 21, 96 and 106, lane 92
-  (frozen) and 30 (ECO lane). None changes a port under the inputs that the specification allows,
+  (frozen) and 30 (ECO lane; the fast lane, on the same RTL, leaves the same survivor, and the
+  fast top the top's four, r13). None changes a port under the inputs that the specification allows,
   or none is reachable from the top.
 - After the ECO no shifted partial can saturate: the largest partial is about +-1,014, so shift 1
   gives at most +-507. The saturation branches at shifts 1 to 3 are unreachable, and the ECO's
   saturation runs test both ends at shift 0 and values that come back inside the range at 1 to 3.
 - The locked bank power (2 mW) is added by the sign-off command to each bank's Liberty power
   (3.2 mW), so the lane's power and drop count 5.2 mW a bank where the specification counts 2 mW;
-  the lane's drop passes with the larger figure (run r08).
+  the lane's drop passes with the larger figure (run r08). The grade's limit adds 2.22 mW the
+  same way (r12).
 - The lane bench still writes its reset, scan and (in one unchecked phase) ring inputs from its
   test class, which the sign-off simulator does not follow through a gate (run r08). Safe while
   each feeds its first register directly, as today.
@@ -118,10 +121,9 @@ benches on the patched RTL and against the frozen one, signs off `pss_lane_eco` 
 views. It then builds the 1.25 GHz grade from scratch, signs off `pss_lane_fast` and
 `pss_top_fast` whole and runs the grade's own checks, and writes the hand-off views of all three
 variants. It writes build/signoff/summary.txt and fails unless every level gives SIGNOFF PASS and
-every own check passes. A clean run of release 1.0's part took 82 to 114 minutes on 15 cores
-(r10); the grade adds its two layouts (about 5 minutes), two whole sign-off runs (about 10 and 50
-minutes) and its own checks beside them, about an hour more. A clean run of the whole target
-has not been made yet: that estimate is not a measurement.
+every own check passes. A clean run of the whole target took 186 minutes on 15 cores (r13,
+commit bdc2116, `SIGNOFF_JOBS=10 THREADS=4`): 121 for release 1.0's part and 65 for the grade.
+The six whole sign-off runs, one at a time, are 180 of those minutes.
 
 The test command, which CI runs, is
 
@@ -131,9 +133,9 @@ It checks the replica table and the reference model, builds the documents, runs 
 with coverage and the mutation check through `signoff run --only`, takes the lane through global
 placement with its floorplan and scan check, proves that netlist equal to the RTL, runs the early
 sign-off of each level, and runs the ECO's benches on the patched RTL and against the frozen
-one. It took 26 minutes from a clean clone at commit 2a8874c. It now also checks that the grade's
-generated constraints are current and takes the fast lane through placement with its early
-sign-off (about four minutes more); that CI run is not recorded yet.
+one. It also checks that the grade's generated constraints are current and takes the fast lane
+through placement with its early sign-off. CI (.ci/run, with an empty HOME) passed at commit
+bdc2116 in 1,525 s (25 minutes); it took 26 minutes at commit 2a8874c, before the grade's steps.
 
 ## Release 1.0
 
@@ -153,13 +155,23 @@ with the assembled chip GDS ([doc/integration.rst](doc/integration.rst)).
 - Open: nothing on the pending list. The items listed under "Open and listed" above go with the
   release.
 
-## Release 1.1 (not recorded)
+## Release 1.1
 
-Release 1.1 adds the 1.25 GHz grade: both levels closed at 0.800 ns on the released outlines,
-pins and pin order, so that the chip's floorplan takes either grade, built by `make signoff`
-after release 1.0's design and handed off by `make handoff` (variant `fast`). Its record must be
-a clean `make signoff` from a fresh clone with an empty build folder and `signoff run --release`
-on all six configurations. Neither has been run yet, so release 1.1 is open; what has been run
-is listed in run r12, where `signoff run --release` on `pss_lane_fast` alone gives SIGNOFF PASS. GDS files are now written without time stamps (flow/gds.py), so a rebuild
-gives the same bytes; that, too, awaits the clean run to be shown against r10's manifests.
+Release 1.1 is the commit that records runs r13 and r14. It adds the 1.25 GHz grade: the released
+function (the frozen RTL with the late change) built from scratch and closed at 0.800 ns on the
+released outlines, pins and pin order, so that the chip's floorplan takes either grade unchanged
+(signoff/pss_lane_fast.toml, pss_top_fast.toml; `GRADE=fast`; the plan and first build in r12).
+Release 1.0's design is unchanged and keeps signing off.
 
+- Clean build (r13): `make signoff` in a fresh clone of commit bdc2116 with an empty build folder
+  gives SIGNOFF PASS at all six configurations, every own check of both grades passes, and it
+  took 186 minutes. The 1.0 hand-off files have r10's checksums, GDS aside, which r10 wrote with a
+  time stamp; GDS is now written without one, and two builds gave the same GDS bytes.
+- Release runs (`signoff run --release`, r14, on r13's build): SIGNOFF PASS at pss_lane,
+  pss_lane_eco, pss_lane_fast, pss_top, pss_top_eco and pss_top_fast; nothing open, every record
+  check 16 of 16.
+- `make handoff` adds the grade's views (variant `fast`), and doc/integration.rst its lane
+  budgets at 0.800 ns and what differs for the integrator.
+- Open: nothing on the pending list. The items listed under "Open and listed" above go with the
+  release, the grade's among them (thinner flat margins, the fast top's global-route overflow
+  over the adjusted capacity, the layout tool's timer under case analysis).
