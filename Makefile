@@ -114,7 +114,7 @@ SYNTH_NETLIST := $(BUILD)/1_synth.v
 PLACED := $(BUILD)/$(FLOW_PLACED_STAGE)
 
 .PHONY: synth floorplan scan-replace pdn place-initial scan-stitch place spares reports picture \
-        check-floorplan ci-flow early flow-env clean-level path-classes
+        check-floorplan ci-flow early flow-env clean-level path-classes hold-classes
 
 synth:
 	@$(STAGE) 1_synth $(LOGS)/1_synth.log "$(RTL) $(SDC_FILES) $(SYNTH_SCRIPT) $(SYNTH_INPUTS)" \
@@ -192,6 +192,13 @@ path-classes:
 	env CLASSES_CORNER=ss CLASSES_SDC=$(FLOW_SDC) $(LAYOUT) flow/path_classes.tcl > $(LOGS)/path_classes_ss.log
 	env CLASSES_CORNER=ff CLASSES_SDC=$(FLOW_SDC) $(LAYOUT) flow/path_classes.tcl > $(LOGS)/path_classes_ff.log
 	@cat $(REPORTS)/path_classes_ss.txt $(REPORTS)/path_classes_ff.txt
+
+# hold buffers of the routed level by class of path, at FF; CLASSES_REPORTS and LOGS may point elsewhere
+hold-classes:
+	@mkdir -p $(LOGS)
+	env CLASSES_SDC=$(FLOW_SDC) CLASSES_REPORTS=$(or $(CLASSES_REPORTS),$(REPORTS)) $(LAYOUT) flow/hold_classes.tcl \
+	  > $(LOGS)/hold_classes.log
+	@cat $(or $(CLASSES_REPORTS),$(REPORTS))/hold_classes.txt
 
 include ci.mk
 
