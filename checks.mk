@@ -287,6 +287,44 @@ bad-gate-workload:
 	  --result $(CHECKS)/bad/gate_workload/stuck.txt,$(CHECKS)/bad/gate_workload/stuck.txt)
 	@$(call expect_fail,$(CHECKS)/bad/gate_workload/stuck.txt)
 
+# spare cells of each level: kinds, ties, clocks, dont_touch, share and distance to the nearest
+# spare. Each level's part runs in a make of that level, because the variant sets its own
+# FLOW_SPARE_* bounds for each.
+.PHONY: check-spares bad-check-spares
+
+SPARES_LANE_DB ?= $(CHECK_LANE_BUILD)/6_final.odb
+SPARES_TOP_DB ?= $(CHECK_TOP_BUILD)/6_final.odb
+SPARES_BAD := $(CHECKS)/bad/spares
+
+define spares_part
+@mkdir -p $(3)
+@$(call run_part,env $(4) SPARES_LEVEL=$(1) SPARES_DB=$(2) SPARES_OUT=$(3) $(LAYOUT) checks/spares.tcl,$(3)/spares-$(1).txt)
+endef
+
+$(CHECKS)/spares/%/spares.rpt: checks-always
+	$(call spares_part,$*,$(if $(filter pss_top,$*),$(SPARES_TOP_DB),$(SPARES_LANE_DB)),$(@D))
+
+check-spares:
+	@rm -rf $(CHECKS)/spares
+	@$(CHECKS_MAKE) LEVEL=pss_lane $(CHECKS)/spares/pss_lane/spares.rpt
+	@$(CHECKS_MAKE) LEVEL=pss_top $(CHECKS)/spares/pss_top/spares.rpt
+	@$(call combine,spares,$(CHECKS)/spares/pss_lane/spares-pss_lane.txt $(CHECKS)/spares/pss_top/spares-pss_top.txt)
+
+# the damaged lane must fail on each of the three, and the good lane on a 1 um bound
+bad-check-spares:
+	@rm -rf $(SPARES_BAD); mkdir -p $(SPARES_BAD)
+	env SPARES_DB=$(SPARES_LANE_DB) SPARES_BAD_DB=$(SPARES_BAD)/pss_lane.odb SPARES_PICKED=$(SPARES_BAD)/picked.txt \
+	  $(LAYOUT) tests/cases/spare_defect.tcl > $(SPARES_BAD)/damage.log 2>&1
+	$(call spares_part,pss_lane,$(SPARES_BAD)/pss_lane.odb,$(SPARES_BAD)/damaged)
+	@$(call expect_fail,$(SPARES_BAD)/damaged/spares-pss_lane.txt)
+	@while IFS= read -r line; do grep -qxF -- "$$line" $(SPARES_BAD)/damaged/spares.rpt || \
+	  { echo "bad-check-spares: not reported:$$line"; exit 1; }; \
+	  echo "reported:$$line"; done < $(SPARES_BAD)/picked.txt
+	$(call spares_part,pss_lane,$(SPARES_LANE_DB),$(SPARES_BAD)/bound,FLOW_SPARE_BOUND=1)
+	@$(call expect_fail,$(SPARES_BAD)/bound/spares-pss_lane.txt)
+	@grep -q 'over the bound' $(SPARES_BAD)/bound/spares-pss_lane.txt || \
+	  { echo "bad-check-spares: the 1 um bound was not the reason"; exit 1; }
+
 # the floorplan and scan check of the lane, on its placed database with tighter targets: a
 # 500-flop chain limit and 50% placed utilization must both fail
 bad-check-floorplan:

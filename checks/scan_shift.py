@@ -16,6 +16,7 @@ PASS_THROUGH = re.compile(r"^(BUF|HB|INV|CKINV)")
 INVERTING = re.compile(r"^(INV|CKINV)")
 SCAN_FLOP = re.compile(r"^SDF")
 CLOCK_GATE = re.compile(r"^ICG")
+TIE = re.compile(r"^TIE(HI|LO)")
 MARGIN = 100
 
 
@@ -145,14 +146,26 @@ class Design:
         self.chain_cache[key] = result
         return result
 
+    def constant(self, module, net):
+        if re.fullmatch(r"1'b[01]", net):
+            return True
+        driver = self.drivers[module.name].get(net)
+        return driver is not None and bool(TIE.match(module.instances[driver[0]][0]))
+
+    # scan flops and, apart from them, spare flops with SE and SI tied off
     def scan_flops(self, module):
-        count = 0
-        for master, _ in module.instances.values():
+        count, spares = 0, 0
+        for name, (master, pins) in module.instances.items():
             if master in self.modules:
-                count += self.scan_flops(self.modules[master])
+                inner = self.scan_flops(self.modules[master])
+                count += inner[0]
+                spares += inner[1]
+            elif (name.startswith("spare_") and master.startswith("SDFH")
+                  and all(self.constant(module, pins.get(pin, "")) for pin in ("SE", "SI"))):
+                spares += 1
             elif SCAN_FLOP.match(master):
                 count += 1
-        return count
+        return count, spares
 
 
 def simulation_netlist(paths, output):
@@ -330,15 +343,17 @@ def main():
                            "inverts": chain["inversions"] % 2})
         report.append(line)
     chained = sum(chain["length"] for chain in chains)
-    total = design.scan_flops(top)
+    total, spares = design.scan_flops(top)
     if not problems and chained != total:
         problems.append(f"{total - chained} scan flops in no chain")
+    report.append(f"spare flops off the chains {spares}")
     with open(os.path.join(args.out, "chains.rpt"), "w") as file:
         file.write("\n".join(report) + "\n")
     print("\n".join(report))
     lengths = [chain["length"] for chain in chains]
     if problems:
-        finish(False, "; ".join(problems[:4]) + (f"; {len(problems) - 4} more" if len(problems) > 4 else ""))
+        finish(False, "; ".join(problems[:4]) + (f"; {len(problems) - 4} more" if len(problems) > 4 else "")
+               + f"; spare flops off the chains {spares}")
 
     # simulation
     sim_netlist = os.path.join(args.out, "netlist.v")
@@ -359,7 +374,7 @@ def main():
     shifted = re.search(r"^scan shift: all (\d+) chains shifted", text, re.M)
     bad = [line for line in results if not line.endswith(", 0 wrong")]
     summary = (f"{len(chains)} chains of {min(lengths)} to {max(lengths)} flops "
-               f"({chained} in all), {cycles} shift cycles")
+               f"({chained} in all), spare flops off the chains {spares}, {cycles} shift cycles")
     if shifted and len(results) == len(chains) and not bad and status == 0:
         finish(True, summary + ", every chain shifted")
     if not results or status != 0 and not bad:
