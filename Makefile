@@ -1,16 +1,21 @@
 LEVEL ?= pss_lane
 .DEFAULT_GOAL := ci-flow
 # GRADE=fast builds the 1.25 GHz grade (0.800 ns) in build/LEVEL_fast, from constraints/fast and
-# the patched sources; without it, the 1.125 GHz design of release 1.0
+# the patched sources; REVISION=b builds revision B of the 1.125 GHz design in build/LEVEL_revb,
+# from the patched sources with spare cells over both levels; with neither, release 1.0
 GRADE ?=
-ifeq ($(GRADE),fast)
+REVISION ?=
+ifeq ($(GRADE):$(REVISION),fast:)
 BUILD ?= build/$(LEVEL)_fast
 SDC_DIR := constraints/fast
-else ifeq ($(GRADE),)
+else ifeq ($(GRADE):$(REVISION),:b)
+BUILD ?= build/$(LEVEL)_revb
+SDC_DIR := constraints
+else ifeq ($(GRADE):$(REVISION),:)
 BUILD ?= build/$(LEVEL)
 SDC_DIR := constraints
 else
-$(error GRADE is fast or empty, not $(GRADE))
+$(error GRADE is fast or empty and REVISION is b or empty, not both set: $(GRADE) $(REVISION))
 endif
 LOGS := $(BUILD)/logs
 REPORTS := $(BUILD)/reports
@@ -54,8 +59,8 @@ export FLOW_SDC := $(SDC_DIR)/$(LEVEL)_flow.sdc
 SDC_FILES := $(wildcard $(SDC_DIR)/$(LEVEL)_*.sdc)
 
 # synthesis
-# (the 1.25 GHz grade reads the patched copy that `make eco-src` writes)
-RTL_ROOT := $(if $(filter fast,$(GRADE)),build/eco/src/)
+# (the 1.25 GHz grade and revision B read the patched copy that `make eco-src` writes)
+RTL_ROOT := $(if $(filter fast,$(GRADE))$(filter b,$(REVISION)),build/eco/src/)
 RTL := $(if $(wildcard $(RTL_ROOT)designs/$(LEVEL).json), \
   $(filter $(RTL_ROOT)rtl/%,$(shell jq -r '.files[]' $(RTL_ROOT)designs/$(LEVEL).json)), \
   $(sort $(wildcard $(RTL_ROOT)rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard $(RTL_ROOT)rtl/*.sv))))
@@ -68,9 +73,9 @@ ifeq ($(LEVEL),pss_lane)
 # floorplan: 320 rows, the height of four banks, and a width for 54 % utilization
 export FLOW_CORE_ROWS := 320
 export FLOW_UTILIZATION := 54
-# the 1.25 GHz grade keeps the released outline whatever its netlist's area: the core's width is
-# pinned, and the starting utilization is reported, not aimed at
-ifeq ($(GRADE),fast)
+# the 1.25 GHz grade and revision B keep the released outline whatever their netlist's area: the
+# core's width is pinned, and the starting utilization is reported, not aimed at
+ifneq ($(GRADE)$(REVISION),)
 export FLOW_CORE_WIDTH := 120.96
 endif
 export FLOW_WIDTH_STEP := 1.728
@@ -104,6 +109,7 @@ PICTURE_TCL ?= flow/picture.tcl
 PDN_TCL ?= flow/pdn.tcl
 REPORTS_TCL ?= flow/reports.tcl
 CHECK_FLOORPLAN_TCL ?= flow/check_floorplan.tcl
+SPARES_TCL ?= flow/spares.tcl
 PLACED_TARGET ?= spares
 export FLOW_PLACED_STAGE ?= 3_4_spares
 STAGE_TCL := flow/common.tcl $(SDC_FILES)
@@ -154,8 +160,8 @@ place: scan-stitch
 
 spares: place
 	@$(STAGE) 3_4_spares $(LOGS)/3_4_spares.log \
-	  "$(BUILD)/3_3_place.odb $(STAGE_TCL) flow/spares.tcl" \
-	  "$(BUILD)/3_4_spares.odb $(BUILD)/3_4_spares.def $(BUILD)/3_4_spares.v" $(LAYOUT) flow/spares.tcl
+	  "$(BUILD)/3_3_place.odb $(STAGE_TCL) $(SPARES_TCL)" \
+	  "$(BUILD)/3_4_spares.odb $(BUILD)/3_4_spares.def $(BUILD)/3_4_spares.v" $(LAYOUT) $(SPARES_TCL)
 
 reports: $(PLACED_TARGET)
 	@$(STAGE) 3_5_reports $(LOGS)/3_5_reports.log \

@@ -778,6 +778,87 @@ candidate bus runs from the lists back to the west edge. The sample, candidate, 
 reset and scan ports are all on the west edge, within the spine's part of it, with ``s_*`` and
 ``c_*`` in the sample memory's bit order.
 
+Spare cells
+-----------
+
+Revision B (``REVISION=b``) carries spare cells at both levels, so that a fix after tape-out can be
+made in the metal layers alone. Such a fix can fall anywhere: in the lane's datapath and control,
+its register block and boundary registers, or the spine's collectors, peak lists, node 0 and ring
+relays. Release 1.0 and the 1.25 GHz grade have only the lane's three small groups of the late
+change.
+
+The mix follows the design's own logic. Release 1.0's lane uses, besides flops, mostly inverters
+(4,784), full adders (2,227), AO32 (2,132), buffers (1,427), XOR2 and XNOR2 (1,354), AND2, OR2,
+NOR2 and NAND2 (1,100) and AO21 (306). Its registers are SDFH scan flops, 4,619 in the lane and
+5,226 in the spine. The late change added 322 cells to one lane: AO221 (64), OAI22 (48), inverters
+(41), AO32 (32), AO21, AND2 (16 each), OR3, OA21 and AND3 (8 each). Every site holds the same
+cluster, named by library cell because the ECO stage matches a spare by function, drive and pins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells
+     - count
+     - use
+   * - ``INVx1_ASAP7_75t_R``, ``INVx2_ASAP7_75t_R``
+     - 2, 1
+     - inversions, and a multiplexer's select with AO22
+   * - ``BUFx2_ASAP7_75t_R``, ``BUFx4_ASAP7_75t_R``
+     - 2, 1
+     - repeaters and hold buffers, the repair's own cells
+   * - ``NAND2x1``, ``NOR2x1``, ``AND2x2``, ``OR2x2`` (``_ASAP7_75t_R``)
+     - 2, 2, 1, 1
+     - two-input logic
+   * - ``AND3x1``, ``OR3x1``
+     - 1, 1
+     - three-input decodes, as in the late change
+   * - ``AOI21x1``, ``OAI21x1``, ``AO21x1``, ``OAI22x1``, ``AO221x1``, ``AO32x1``
+     - 1 each
+     - and-or logic of the control and the saturation
+   * - ``AO22x1_ASAP7_75t_R``
+     - 2
+     - a multiplexer with an inverter (the library has no multiplexer cell)
+   * - ``XOR2x2_ASAP7_75t_R``, ``XNOR2x2_ASAP7_75t_R``
+     - 1, 1
+     - sums and comparisons; an adder bit is XOR2 and XNOR2 with AO and OA gates
+   * - ``SDFHx1_ASAP7_75t_R``
+     - 2 on ``clk``, and 2 more on ``ring_clk`` at chosen sites
+     - registers, of the design's own kind
+   * - ``TIELOx1_ASAP7_75t_R``
+     - 1
+     - the low level that every spare input is tied to
+
+A cluster is 27 cells and 3.18 um². Full adders are left out, because a fix in the adder trees
+changes a whole column of them and is not a metal-only change.
+
+The clusters stand on regular grids over each level's standard-cell area. In the lane the grid has
+five columns 17.06 um apart across the 85.3 um between the bank columns and four rows 26.19 um
+apart, the first 4.05 um from the pin edge, so 20 clusters. In the top each half of the spine has a
+row of sites 4.3 um inside the pin edge of its lane row, at y = 91.5 and 117.0 um. The columns are
+22.18 um apart, a sixth of the lane pitch, so that one runs up the middle of every channel, and the
+two rows take alternate columns. Both rows also have a site at each end of the spine, beside the
+ports, and each channel between lanes has two sites, 51 um apart. That gives 39 clusters. The
+largest distance from a standard cell to the nearest spare of each kind (Manhattan, between cell
+centres) must be at most 26 um in the lane and 30 um in the top.
+
+Spare flops are clocked in the base with their inputs tied, so that a fix never changes a clock
+tree. Each site has two on ``clk``. ``ring_clk`` spares come in pairs: as many pairs as the
+``ring_clk`` registers' share of each level's flops asks for, at the sites that are nearest to
+the most of them, and then one more pair at a time for the ``ring_clk`` register farthest from
+any, until every ``ring_clk`` register lies within 26 um (lane) or 40 um (top) of one. A fix on the
+ring side therefore needs no new crossing. The bound checked is 30 um in the lane and 44 um in the
+top. The spare flops are off the scan chains, with ``SE`` and ``SI`` tied low, and the chain
+limits hold without them.
+
+Every input of a spare is tied to its cluster's tie cell, outputs are left open, and every spare
+is marked do-not-touch, so that no repair sizes, moves or removes it. The gates and ties are
+marked when they are placed, after timing-driven placement. A do-not-touch flop stops the
+clock-tree builder, so the spare flops are placed free on the clock nets as they leave the ports,
+built into the tree, and marked right after clock-tree synthesis, before any repair.
+``make check-spares`` checks the count of each kind and of flops on each clock, the share of cells,
+the distances, the ties, the clocks and do-not-touch on the final database of each level. Spares
+must be at least 2% of each level's standard cells.
+
 
 Power
 =====

@@ -253,16 +253,32 @@ for {set chain 0} {$chain < $::env(FLOW_SCAN_CHAINS)} {incr chain} {
   }
   lappend lengths [llength $flops]
 }
+# spare flops stay off the chains with their scan inputs tied, and are counted apart
 set unchained 0
+set spares 0
 foreach inst [$block getInsts] {
-  if {[string match SDF* [[$inst getMaster] getName]] && ![dict exists $chained [$inst getName]]} {
+  if {![string match SDF* [[$inst getMaster] getName]] || [dict exists $chained [$inst getName]]} {
+    continue
+  }
+  set tied 1
+  foreach pin {SE SI} {
+    set net [[$inst findITerm $pin] getNet]
+    set driver [expr {$net eq "NULL" ? "NULL" : [driver_of $net]}]
+    if {$driver eq "NULL" || ![string match TIELO* [[[$driver getInst] getMaster] getName]]} {
+      set tied 0
+    }
+  }
+  if {[info exists ::env(FLOW_SPARE_PATTERN)] && [string match $::env(FLOW_SPARE_PATTERN) [$inst getName]] && $tied} {
+    incr spares
+  } else {
     incr unchained
   }
 }
 if {$unchained} {
   lappend problems "$unchained scan flops in no chain"
 }
-result "scan chains" $problems "lengths [join $lengths { }], chain $ring_chain on ring_clk"
+result "scan chains" $problems "lengths [join $lengths { }], chain $ring_chain on ring_clk[expr {
+  $spares ? ", $spares spare flops off the chains" : ""}]"
 
 # layers: signal routing, ports and the power grid stay within the lane's layers
 set layer_problems {}

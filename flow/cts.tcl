@@ -26,6 +26,15 @@ foreach inst [$block getInsts] {
 # register tree
 set buffers [lmap size $::env(FLOW_CTS_BUFFERS) {format BUFx%s_ASAP7_75t_L $size}]
 clock_tree_synthesis -root_buf [lindex $buffers end] -buf_list $buffers
+
+# spare flops were left free for the tree builder, and from here on repair must leave them
+if {[info exists ::env(FLOW_SPARE_PATTERN)]} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $::env(FLOW_SPARE_PATTERN) [$inst getName]]} {
+      $inst setDoNotTouch 1
+    }
+  }
+}
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -129,7 +138,9 @@ estimate_parasitics -placement
 set before [llength [$block getInsts]]
 repair_timing -setup -setup_margin $::env(FLOW_SETUP_MARGIN)
 set after_setup [llength [$block getInsts]]
-repair_timing -hold -hold_margin $::env(FLOW_HOLD_MARGIN)
+# with FLOW_HOLD_MISSED_ONLY, ends that already meet the margin get no padding in hand
+repair_timing -hold -hold_margin $::env(FLOW_HOLD_MARGIN) \
+  {*}[expr {[info exists ::env(FLOW_HOLD_MISSED_ONLY)] ? "-hold_missed_only" : ""}]
 set after_hold [llength [$block getInsts]]
 detailed_placement
 check_placement -verbose

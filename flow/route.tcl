@@ -45,7 +45,9 @@ global_route -start_incremental
 set before [llength [$block getInsts]]
 repair_timing -setup -setup_margin $::env(FLOW_SETUP_MARGIN)
 set after_setup [llength [$block getInsts]]
-repair_timing -hold -hold_margin $::env(FLOW_HOLD_MARGIN)
+# with FLOW_HOLD_MISSED_ONLY, ends that already meet the margin get no padding in hand
+repair_timing -hold -hold_margin $::env(FLOW_HOLD_MARGIN) \
+  {*}[expr {[info exists ::env(FLOW_HOLD_MISSED_ONLY)] ? "-hold_missed_only" : ""}]
 set after_hold [llength [$block getInsts]]
 detailed_placement
 global_route -end_incremental

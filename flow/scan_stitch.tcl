@@ -33,7 +33,10 @@ dict for {key stages} $units {
   if {[llength $ports] != 1} {
     error "synchronizer $key spans clocks $ports"
   }
-  dict lappend domains [lindex $ports 0] [list {*}[centre [lindex $flops 0]] $flops]
+  set clock_net [[[lindex $flops 0] findITerm CLK] getNet]
+  set driver [driver_of $clock_net]
+  set gate [expr {$driver eq "NULL" ? "port" : [[$driver getInst] getName]}]
+  dict lappend domains [lindex $ports 0] [list {*}[centre [lindex $flops 0]] $flops $gate]
 }
 if {[lsort [dict keys $domains]] ne {clk ring_clk}} {
   error "expected scan flops on clk and ring_clk, found [dict keys $domains]"
@@ -67,10 +70,22 @@ proc strips {units parts} {
 
 # up the west half of a strip and down its east half, so a chain starts and ends near the
 # south edge where the scan ports are
+#
+# With FLOW_SCAN_ORDER = gate, the flops behind one clock gate follow each other in that order, the
+# gates taken as the path first meets them, so that a shift hop seldom joins two gated branches
+# of the tree, whose clocks part high up.
 proc serpentine {units} {
   lassign [strips $units 2] west east
+  set path [concat [lsort -integer -index 1 $west] [lsort -integer -decreasing -index 1 $east]]
+  if {[info exists ::env(FLOW_SCAN_ORDER)] && $::env(FLOW_SCAN_ORDER) eq "gate"} {
+    set groups {}
+    foreach unit $path {
+      dict lappend groups [lindex $unit 3] $unit
+    }
+    set path [concat {*}[dict values $groups]]
+  }
   set flops {}
-  foreach unit [concat [lsort -integer -index 1 $west] [lsort -integer -decreasing -index 1 $east]] {
+  foreach unit $path {
     lappend flops {*}[lindex $unit 2]
   }
   return $flops

@@ -14,7 +14,9 @@ estimate_parasitics -global_routing
 # repair on the global routes, rerouting what it changes
 global_route -start_incremental
 repair_timing -setup -setup_margin $::env(FLOW_SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(FLOW_HOLD_MARGIN)
+# with FLOW_HOLD_MISSED_ONLY, ends that already meet the margin get no padding in hand
+repair_timing -hold -hold_margin $::env(FLOW_HOLD_MARGIN) \
+  {*}[expr {[info exists ::env(FLOW_HOLD_MISSED_ONLY)] ? "-hold_missed_only" : ""}]
 detailed_placement
 global_route -end_incremental
 check_placement -verbose

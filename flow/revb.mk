@@ -1,0 +1,99 @@
+# Revision B of the 1.125 GHz design: the released function (the frozen RTL with the late change,
+# build/eco/src), synthesized and laid out from scratch on the released outlines and pins, with
+# spare cells over both levels, in build/pss_lane_revb and build/pss_top_revb. The top places
+# revision B's lane views. Release 1.0's builds are only read (the top's supply feeds).
+REVB_LANE_BUILD := build/pss_lane_revb
+REVB_TOP_BUILD := build/pss_top_revb
+REVB_LANE_MAKE = $(MAKE) --no-print-directory REVISION=b LEVEL=pss_lane BUILD=$(REVB_LANE_BUILD)
+REVB_TOP_MAKE = $(MAKE) --no-print-directory REVISION=b LEVEL=pss_top BUILD=$(REVB_TOP_BUILD) \
+  LANE_BUILD=$(REVB_LANE_BUILD)
+
+ifeq ($(REVISION),b)
+
+# spare cells: the same cluster at every site of the level's grids, gates and a tie kept from
+# repair at once, flops built into the clock tree first (flow/spare_grid.tcl)
+SPARES_TCL := flow/spare_grid.tcl
+export FLOW_SPARE_TIE := TIELOx1_ASAP7_75t_R
+export FLOW_SPARE_FLOP := SDFHx1_ASAP7_75t_R
+export FLOW_SPARE_FLOPS := 2
+export FLOW_SPARE_KINDS := INVx1_ASAP7_75t_R:2 INVx2_ASAP7_75t_R:1 BUFx2_ASAP7_75t_R:2 \
+  BUFx4_ASAP7_75t_R:1 NAND2x1_ASAP7_75t_R:2 NOR2x1_ASAP7_75t_R:2 AND2x2_ASAP7_75t_R:1 \
+  OR2x2_ASAP7_75t_R:1 AND3x1_ASAP7_75t_R:1 OR3x1_ASAP7_75t_R:1 AOI21x1_ASAP7_75t_R:1 \
+  OAI21x1_ASAP7_75t_R:1 AO21x1_ASAP7_75t_R:1 OAI22x1_ASAP7_75t_R:1 AO221x1_ASAP7_75t_R:1 \
+  AO32x1_ASAP7_75t_R:1 AO22x1_ASAP7_75t_R:2 XOR2x2_ASAP7_75t_R:1 XNOR2x2_ASAP7_75t_R:1
+export FLOW_SPARE_SHARE := 2
+export FLOW_SPARE_PATTERN := spare_*
+
+# hold repair at its causes (runs/r15): the flops behind one clock gate are chained together, and
+# repair pads only the ends that miss its margin
+export FLOW_SCAN_ORDER := gate
+export FLOW_HOLD_MISSED_ONLY := 1
+
+ifeq ($(LEVEL),pss_lane)
+# five columns over the 85.3 um between the bank columns, four rows from the pin edge to the far
+# edge of the core
+export FLOW_SPARE_GRID := {26.46 4.05 17.064 26.19 5 4 0}
+export FLOW_SPARE_RING_REACH := 26
+export FLOW_SPARE_BOUND := 26
+export FLOW_SPARE_RING_BOUND := 30
+endif
+
+ifeq ($(LEVEL),pss_top)
+# The spine has two rows of sites, each 4.3 um inside a lane row's pin edge, with the columns
+# interleaved at a sixth of the lane pitch, so that a column runs up the middle of every channel,
+# and both rows at its east and west ends, beside the ports. The channels between lanes have two
+# more sites each.
+export FLOW_SPARE_GRID := {16.668 91.5 22.176 25.5 23 2 1} {4.0 91.5 513.0 25.5 2 2 0} \
+  {127.548 142.5 133.056 51 3 2 0} {127.548 15.0 133.056 51 3 2 0}
+export FLOW_SPARE_RING_REACH := 40
+export FLOW_SPARE_BOUND := 30
+export FLOW_SPARE_RING_BOUND := 44
+# the collectors' capture and carry registers, which feed each other with no logic between,
+# share their clock down to one leaf net
+export FLOW_CTS_PAIRED_GATES := u_capture_gate u_carry_gate
+PLACED_TARGET := spares
+FLOW_PLACED_STAGE := 3_4_spares
+top-cts: spares
+endif
+
+endif
+
+.PHONY: revb-synth revb-lane-placed revb-lane revb-top revb-lane-early
+
+revb-synth: eco-src
+	@$(REVB_LANE_MAKE) synth
+
+# the lane through placement with its spares, reports and floorplan check
+revb-lane-placed: revb-synth
+	@$(REVB_LANE_MAKE) reports check-floorplan
+
+# the lane to GDS with its views and picture
+revb-lane: revb-lane-placed
+	@$(REVB_LANE_MAKE) views gds routed-picture
+
+# the top with revision B's lane views in all eight places
+revb-top: revb-lane
+	@$(REVB_TOP_MAKE) top-layout check-floorplan check-sources
+
+# the lane's constraints and taps before routing, for CI
+revb-lane-early: revb-lane-placed
+	signoff run signoff/pss_lane_revb.toml --early $(REVB_LANE_BUILD)/3_4_spares.def \
+	  --out build/signoff/pss_lane_revb.early -j $(THREADS)
+
+# every own check on revision B, in build/checks_revb: the same checks as release 1.0's on the
+# revision B builds and the patched sources, and the spare check
+REVB_CHECKS := build/checks_revb
+REVB_CHECK_ARGS = CHECKS=$(REVB_CHECKS) CHECK_LANE_BUILD=$(REVB_LANE_BUILD) CHECK_TOP_BUILD=$(REVB_TOP_BUILD) \
+  XCHECK_LIST=$(REVB_CHECKS)/pss_xcheck_tb.f \
+  GATE_WORKLOAD_SOURCES="$(addprefix $(ECO_SRC)/,rtl/pss_pkg.sv rtl/pss_replica_pkg.sv model/pss_model_pkg.sv \
+    tb/pss_tb_pkg.sv tb/pss_lane_tb.sv)"
+
+.PHONY: own-checks-revb
+
+own-checks-revb: eco-src
+	@mkdir -p $(REVB_CHECKS)
+	@sed -E 's#^(rtl|tb|model)/#$(ECO_SRC)/\1/#' tb/pss_xcheck_tb.f > $(REVB_CHECKS)/pss_xcheck_tb.f
+	@failed=0; \
+	$(MAKE) --no-print-directory REVISION=b $(REVB_CHECK_ARGS) own-checks || failed=1; \
+	$(MAKE) --no-print-directory REVISION=b $(REVB_CHECK_ARGS) check-spares || failed=1; \
+	exit $$failed
