@@ -489,3 +489,59 @@ dict for {key details} $figures {
   puts $out [join $row \t]
 }
 close $out
+
+# Scan hops: every SI pin fed by another register's output, through buffers and inverters, and
+# how many of them join registers behind different clock gates. Only these hops have clocks that
+# part above a gate, so they bound what the scan shift class can be brought down to.
+proc clock_gate_of {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      return port
+    }
+    set source [$driver getInst]
+    if {[string match ICG* [[$source getMaster] getName]]} {
+      return [$source getName]
+    }
+    set net [[$source findITerm A] getNet]
+  }
+  return port
+}
+
+set hops 0
+set across 0
+foreach inst [$block getInsts] {
+  set scan_in [$inst findITerm SI]
+  if {$scan_in eq "NULL" || [string match spare_* [$inst getName]]} {
+    continue
+  }
+  set net [$scan_in getNet]
+  set source NULL
+  while {$net ne "NULL"} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set cell [$driver getInst]
+    if {[$cell findITerm CLK] ne "NULL"} {
+      set source $cell
+      break
+    }
+    set input [$cell findITerm A]
+    if {$input eq "NULL"} {
+      break
+    }
+    set net [$input getNet]
+  }
+  if {$source eq "NULL"} {
+    continue
+  }
+  incr hops
+  if {[clock_gate_of $source] ne [clock_gate_of $inst]} {
+    incr across
+  }
+}
+set out [open $output_dir/hold_classes.txt a]
+puts $out [format "\nscan hops between registers %d, of them between different clock gates %d" $hops $across]
+close $out
