@@ -307,9 +307,14 @@ dict for {root members} $spare_flops {
   }
 }
 
-# dont_touch
+# dont_touch; on a placed database (SPARES_PLACED=1) the flops are exempt, since they are marked
+# only once the clock tree is built
+set placed [expr {[info exists ::env(SPARES_PLACED)] && $::env(SPARES_PLACED)}]
 set loose {}
 foreach inst $spares {
+  if {$placed && [[$inst getMaster] isSequential]} {
+    continue
+  }
   if {![$inst isDoNotTouch]} {
     lappend loose [plain [$inst getName]]
   }

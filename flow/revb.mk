@@ -36,6 +36,9 @@ export FLOW_SPARE_GRID := {26.46 4.05 17.064 26.19 5 4 0}
 export FLOW_SPARE_RING_REACH := 26
 export FLOW_SPARE_BOUND := 26
 export FLOW_SPARE_RING_BOUND := 30
+TRIAL_CLK_FIRST := res_vld_q
+TRIAL_CLK_SECOND := res_sop_q
+TRIAL_RING_SOURCE := ^u_regs\.ring_out_q\[9\]
 endif
 
 ifeq ($(LEVEL),pss_top)
@@ -48,6 +51,9 @@ export FLOW_SPARE_GRID := {16.668 91.5 22.176 25.5 23 2 1} {4.0 91.5 513.0 25.5 
 export FLOW_SPARE_RING_REACH := 40
 export FLOW_SPARE_BOUND := 30
 export FLOW_SPARE_RING_BOUND := 44
+TRIAL_CLK_FIRST := ^u_collect0\.sum_vld_q
+TRIAL_CLK_SECOND := ^u_collect0\.pick_vld_q
+TRIAL_RING_SOURCE := ^u_ring_spine\.to_lane_q\[229\]
 # the collectors' capture and carry registers, which feed each other with no logic between,
 # share their clock down to one leaf net
 export FLOW_CTS_PAIRED_GATES := u_capture_gate u_carry_gate
@@ -97,3 +103,27 @@ own-checks-revb: eco-src
 	$(MAKE) --no-print-directory REVISION=b $(REVB_CHECK_ARGS) own-checks || failed=1; \
 	$(MAKE) --no-print-directory REVISION=b $(REVB_CHECK_ARGS) check-spares || failed=1; \
 	exit $$failed
+
+# The trial of the spare plan: a metal-only change on a copy of each routed level, in
+# build/revb_trial, that takes a gate, a flop on each clock and a hold buffer from the spares.
+# Its sign-off keeps base layers, clock tree, pins, pin order and outline against revision B.
+REVB_TRIAL := build/revb_trial
+
+.PHONY: spare-trial revb-trial
+
+spare-trial:
+	@mkdir -p $(REVB_TRIAL)/$(LEVEL)
+	env TRIAL_DB=$(BUILD)/6_final.odb TRIAL_SPEF=$(BUILD)/6_final.spef TRIAL_OUT=$(REVB_TRIAL)/$(LEVEL) \
+	  TRIAL_CLK_FIRST='$(TRIAL_CLK_FIRST)' TRIAL_CLK_SECOND='$(TRIAL_CLK_SECOND)' \
+	  TRIAL_RING_SOURCE='$(TRIAL_RING_SOURCE)' $(LAYOUT) flow/spare_trial.tcl > $(REVB_TRIAL)/$(LEVEL)/trial.log 2>&1
+	$(or $(PYTHON_EXE),python3) flow/gds.py $(REVB_TRIAL)/$(LEVEL)/6_final.def $(REVB_TRIAL)/$(LEVEL)/6_final.gds \
+	  $(LEVEL) >> $(REVB_TRIAL)/$(LEVEL)/trial.log 2>&1
+	@cat $(REVB_TRIAL)/$(LEVEL)/trial.rpt
+
+revb-trial:
+	@$(REVB_LANE_MAKE) spare-trial
+	@$(REVB_TOP_MAKE) spare-trial
+	signoff run signoff/trial/pss_lane_revb_trial.toml --only frozen,routing \
+	  --out build/signoff/pss_lane_revb_trial -j $(THREADS)
+	signoff run signoff/trial/pss_top_revb_trial.toml --only frozen,routing \
+	  --out build/signoff/pss_top_revb_trial -j $(THREADS)

@@ -1,0 +1,60 @@
+# The trial of revision B's spare plan: a metal-only change on a copy of the routed lane, which
+# takes a gate, a flop on each clock and a hold buffer from the spares (make revb-trial). It is
+# judged by --only frozen,routing and is not part of any release.
+include = ["signoff/pss_lane_revb.limits.toml", "flow/power_stubs.toml"]
+design = "build/eco/src/designs/pss_lane.json"
+
+[files]
+synth = "build/revb_trial/pss_lane/6_final.v"
+def = "build/revb_trial/pss_lane/6_final.def"
+gds = "build/revb_trial/pss_lane/6_final.gds"
+
+# Base layers (every cell and fill cell where it was), the clock tree, pins, pin order and
+# outline are revision B's, so the change needs new metal and vias only.
+[frozen]
+start = "build/pss_lane_revb/6_final.def"
+keep = ["base_layers", "clock_tree", "pins", "pin_order", "outline"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/pss_lane_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pss_lane_shift.sdc"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/fakeram7_128x64.sv"]
+
+# lane port budgets: 55% of the period lies outside the lane on both sides
+[[timing.port]]
+name = "*"
+modes = ["func", "shift"]
+input_pct = [0.0, 55.0]
+output_pct = [0.0, 55.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped and stitched by location after placement"
+
+# clock domain crossings between clk and ring_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.cfg_ack_q", "u_regs.cfg_in_sync_q", "u_regs.cfg_req_q", "u_regs.status_ack_q", "u_regs.status_req_q"]
+reason = "request, acknowledge and reset-state flags of the configuration and status handshakes, each through its own pss_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n_q"]
+reason = "the registered clk reset reaches the ring_clk side only through u_regs.u_sync_clk_reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.shift_hold_q"]
+to = ["u_regs.shift_pend_q"]
+reason = "held configuration, taken on the clk side only after the synchronized request from u_regs.u_sync_cfg_req"
