@@ -35,4 +35,13 @@ early-all:
 	signoff run signoff/pss_top.toml --early build/pss_top/1_synth.v --out $(SIGNOFF_OUT)/pss_top.early -j $(THREADS)
 
 ci: replica-check model-check docs-check bench mutants ci-flow equivalence early-all eco-bench eco-bench-frozen \
-  fast-sdc fast-lane-early
+  fast-sdc fast-lane-early revb-lane-early revb-lane-spares
+
+# revision B's lane through placement, with its spares checked on the placed database, where the
+# spare flops are not yet marked do-not-touch
+.PHONY: revb-lane-spares
+revb-lane-spares: revb-lane-placed
+	$(MAKE) --no-print-directory REVISION=b LEVEL=pss_lane CHECKS=build/checks_ci \
+	  SPARES_LANE_DB=$(REVB_LANE_BUILD)/3_4_spares.odb SPARES_PLACED=1 build/checks_ci/spares/pss_lane/spares.rpt
+	@cat build/checks_ci/spares/pss_lane/spares-pss_lane.txt
+	@grep -q '^PASS' build/checks_ci/spares/pss_lane/spares-pss_lane.txt

@@ -1,4 +1,5 @@
-# hand-off of both levels, frozen, eco and the 1.25 GHz grade (fast), in build/handoff/VARIANT/LEVEL
+# hand-off of both levels, frozen, eco, the 1.25 GHz grade (fast) and revision B (revb), in
+# build/handoff/VARIANT/LEVEL
 HANDOFF := build/handoff
 HANDOFF_LANE ?= build/pss_lane
 HANDOFF_TOP ?= build/pss_top
@@ -9,10 +10,11 @@ HANDOFF_ECO_TOP := build/pss_top_eco
 HANDOFF_FROZEN_LAYOUTS ?= handoff-frozen-layouts
 HANDOFF_ECO_LAYOUTS ?= eco-lane eco-top
 HANDOFF_FAST_LAYOUTS ?= fast-top
+HANDOFF_REVB_LAYOUTS ?= revb-top
 
-.PHONY: handoff handoff-frozen handoff-eco handoff-fast handoff-frozen-layouts handoff-variant
+.PHONY: handoff handoff-frozen handoff-eco handoff-fast handoff-revb handoff-frozen-layouts handoff-variant
 
-handoff: handoff-frozen handoff-eco handoff-fast
+handoff: handoff-frozen handoff-eco handoff-fast handoff-revb
 
 handoff-frozen-layouts:
 	$(MAKE) LEVEL=pss_lane BUILD=$(HANDOFF_LANE) views gds
@@ -29,6 +31,10 @@ handoff-eco: $(HANDOFF_ECO_LAYOUTS)
 handoff-fast: $(HANDOFF_FAST_LAYOUTS)
 	$(MAKE) GRADE=fast LEVEL=pss_top BUILD=$(FAST_TOP_BUILD) LANE_BUILD=$(FAST_LANE_BUILD) \
 	  HANDOFF_TOP_BUILD=$(FAST_TOP_BUILD) HANDOFF_VARIANT=fast handoff-variant
+
+handoff-revb: $(HANDOFF_REVB_LAYOUTS)
+	$(MAKE) REVISION=b LEVEL=pss_top BUILD=$(REVB_TOP_BUILD) LANE_BUILD=$(REVB_LANE_BUILD) \
+	  HANDOFF_TOP_BUILD=$(REVB_TOP_BUILD) HANDOFF_VARIANT=revb handoff-variant
 
 ifeq ($(LEVEL),pss_top)
 

@@ -83,6 +83,7 @@ whole signoff/pss_top_eco.toml &
 top_run=$!
 step "flat timing, ECO" $out/logs/flat_timing_eco.log make THREADS=$threads check-flat-timing-eco
 step "pss_lane_fast layout" $out/logs/pss_lane_fast_layout.log make THREADS=$threads fast-lane
+step "pss_lane_revb layout" $out/logs/pss_lane_revb_layout.log make THREADS=$threads revb-lane
 wait $top_run
 
 # the 1.25 GHz grade: the fast lane's sign-off beside the fast top's layout, then the fast top's
@@ -90,10 +91,18 @@ wait $top_run
 whole signoff/pss_lane_fast.toml &
 lane_run=$!
 step "pss_top_fast layout" $out/logs/pss_top_fast_layout.log make THREADS=$threads fast-top
+step "pss_top_revb layout" $out/logs/pss_top_revb_layout.log make THREADS=$threads revb-top
 wait $lane_run
 whole signoff/pss_top_fast.toml &
 top_run=$!
 step "own checks, fast" $out/logs/own_checks_fast.log make THREADS=$threads own-checks-fast
+wait $top_run
+
+# revision B: the lane's sign-off, then the top's beside revision B's own checks
+whole signoff/pss_lane_revb.toml
+whole signoff/pss_top_revb.toml &
+top_run=$!
+step "own checks, revision B" $out/logs/own_checks_revb.log make THREADS=$threads own-checks-revb
 wait $top_run
 step "hand-off views" $out/logs/handoff.log make THREADS=$threads handoff
 
@@ -101,6 +110,8 @@ step "hand-off views" $out/logs/handoff.log make THREADS=$threads handoff
 grep -h . build/checks/*.txt 2>/dev/null | sed 's/^/    /' >> $summary.tmp
 echo "  1.25 GHz grade:" >> $summary.tmp
 grep -h . build/checks_fast/*.txt 2>/dev/null | sed 's/^/    /' >> $summary.tmp
+echo "  revision B:" >> $summary.tmp
+grep -h . build/checks_revb/*.txt 2>/dev/null | sed 's/^/    /' >> $summary.tmp
 mv $summary.tmp $summary
 echo "[$(stamp)] make signoff: summary in $summary"
 cat $summary
