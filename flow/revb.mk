@@ -127,3 +127,14 @@ revb-trial:
 	  --out build/signoff/pss_lane_revb_trial -j $(THREADS)
 	signoff run signoff/trial/pss_top_revb_trial.toml --only frozen,routing \
 	  --out build/signoff/pss_top_revb_trial -j $(THREADS)
+
+# maps of the spares of each routed level, in its reports folder (scripts/spare_map.py)
+.PHONY: spare-map revb-spare-maps
+
+spare-map:
+	$(or $(PYTHON_EXE),python3) scripts/spare_map.py $(BUILD)/6_final.def $(REPORTS)/$(LEVEL)_spares.png \
+	  $(foreach lef,$(FLOW_LEFS),--lef $(lef)) --width $(if $(filter pss_top,$(LEVEL)),1200,600)
+
+revb-spare-maps:
+	@$(REVB_LANE_MAKE) spare-map
+	@$(REVB_TOP_MAKE) spare-map
