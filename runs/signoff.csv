@@ -41,6 +41,20 @@ pss_lane_fast,setup_slack_ns,0.022811
 pss_lane_fast,synth_cells,17951
 pss_lane_fast,timed_endpoints,19758
 pss_lane_fast,wire_length_um,105861
+pss_lane_revb,bench_cycles_per_offset,6
+pss_lane_revb,cell_area_um2,3282.31
+pss_lane_revb,core_area_um2,7371.65
+pss_lane_revb,die_area_um2,10535
+pss_lane_revb,excepted_endpoints,48
+pss_lane_revb,exceptions,7
+pss_lane_revb,hold_slack_ns,0.003793
+pss_lane_revb,max_delays_ns,10.8888
+pss_lane_revb,period_ns,0.8888
+pss_lane_revb,power_mw,50.5203
+pss_lane_revb,setup_slack_ns,0.030458
+pss_lane_revb,synth_cells,17529
+pss_lane_revb,timed_endpoints,19758
+pss_lane_revb,wire_length_um,105115
 pss_top,bench_cycles_per_offset,6
 pss_top,cell_area_um2,3639.37
 pss_top,core_area_um2,108180
@@ -83,3 +97,17 @@ pss_top_fast,setup_slack_ns,0.019231
 pss_top_fast,synth_cells,15316
 pss_top_fast,timed_endpoints,22100
 pss_top_fast,wire_length_um,363635
+pss_top_revb,bench_cycles_per_offset,6
+pss_top_revb,cell_area_um2,3628.67
+pss_top_revb,core_area_um2,108180
+pss_top_revb,die_area_um2,108641
+pss_top_revb,excepted_endpoints,352
+pss_top_revb,exceptions,20
+pss_top_revb,hold_slack_ns,0.006553
+pss_top_revb,max_delays_ns,0.8888
+pss_top_revb,period_ns,0.8888
+pss_top_revb,power_mw,203.723
+pss_top_revb,setup_slack_ns,0.028729
+pss_top_revb,synth_cells,15471
+pss_top_revb,timed_endpoints,22100
+pss_top_revb,wire_length_um,367542
