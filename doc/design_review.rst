@@ -163,3 +163,58 @@ check. Sign-off and placed reports are kept in runs/.
      - Built. flow/power_stubs.tcl gives the positions to both levels, the top's floorplan
        check counts every stub landing on its lane strap, and the lane's sign-off takes its IR
        sources only there. Its drop is 0.344% against the lane's 0.5% share (r08).
+
+Revision B
+==========
+
+The plan for revision B (spare cells over both levels and the hold repair at its causes, on the
+released outlines and pins) was reviewed once by the same method before any layout. Its findings
+are RB.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - RB1
+     - Every spare flop was on ``clk``, but the ring relays, node 0 and each lane's register block
+       run on ``ring_clk``. A fix there would take a ``clk`` flop and make a new crossing, or
+       move a clock pin.
+     - serious
+     - Spare flops on both clocks: ``ring_clk`` pairs beside the ring registers, at least in
+       proportion to their share of the flops, off the scan chains.
+     - ``make check-spares`` counts flops and distances by clock (lane 2 ``ring_clk`` flops within
+       16.5 um of every ``ring_clk`` register, top 28 within 39.0 um, r16); the trial change took
+       a ``ring_clk`` flop at each level (r17).
+   * - RB2
+     - A do-not-touch flop stops the clock-tree builder, while the ECO stage takes only
+       do-not-touch cells as spares.
+     - serious
+     - Spare flops are placed free on their clock nets, built into the tree, and marked
+       do-not-touch right after clock-tree synthesis, before any repair.
+     - ``make check-spares`` on each level's final database: every spare do-not-touch and every
+       spare flop clocked from its port (r16).
+   * - RB3
+     - Nothing showed that the base can take a metal-only change: counts and distances alone do
+       not show that spares can be matched and reached, or that a hold buffer can be found.
+     - serious
+     - A trial change on copies of both routed levels, with base layers, clock tree, pins, pin
+       order and outline frozen, not released.
+     - ``make revb-trial``: a gate, a flop on each clock and a hold buffer from the spares at each
+       level, frozen check 0 changes and routing clean (r17).
+   * - RB4
+     - Release 1.0's limits allow 8 cycles per offset, so a patch that slowed the search would
+       pass.
+     - moderate
+     - Revision B has locked limits of its own with at most 6 cycles per offset.
+     - The goals item of both revision B runs: 6 cycles per offset (r16).
+   * - RB5
+     - The spare mix named a multiplexer, which the kit's 7.5-track libraries do not have.
+     - minor
+     - Kinds are named by library cell, a multiplexer being AO22 with an inverter.
+     - The kind list in the specification, section Spare cells, and ``make check-spares``, which
+       fails on a kind without a spare.

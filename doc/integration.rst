@@ -391,12 +391,14 @@ analysis takes its sources only there, so a lane fed in any other way is outside
 Hand-off views
 ==============
 
-``make handoff`` writes the views of both levels in three variants, ``frozen`` from the frozen
+``make handoff`` writes the views of both levels in four variants, ``frozen`` from the frozen
 layouts (build/pss_lane and build/pss_top), ``eco`` from the late change (build/pss_lane_eco
-and build/pss_top_eco) and ``fast`` from the 1.25 GHz grade (build/pss_lane_fast and
-build/pss_top_fast). Each variant goes to build/handoff/VARIANT/pss_lane and
-build/handoff/VARIANT/pss_top, and build/handoff/VARIANT/MANIFEST.txt lists every file with its
-size and sha256. ``make handoff-frozen``, ``make handoff-eco`` and ``make handoff-fast`` write one variant. Before
+and build/pss_top_eco), ``fast`` from the 1.25 GHz grade (build/pss_lane_fast and
+build/pss_top_fast) and ``revb`` from revision B (build/pss_lane_revb and build/pss_top_revb).
+Each variant goes to build/handoff/VARIANT/pss_lane and build/handoff/VARIANT/pss_top, and
+build/handoff/VARIANT/MANIFEST.txt lists every file with its size and sha256. ``make
+handoff-frozen``, ``make handoff-eco``, ``make handoff-fast`` and ``make handoff-revb`` write one
+variant. Before
 packing, each brings its layouts up to date, the frozen one with ``make LEVEL=pss_lane views
 gds`` and ``make LEVEL=pss_top top-layout`` and the late change with ``make eco-lane eco-top``.
 With ``HANDOFF_FROZEN_LAYOUTS`` or ``HANDOFF_ECO_LAYOUTS`` set empty, a variant takes the builds
@@ -478,6 +480,47 @@ What differs:
   scaled to the clock), which the fast top's drop takes for each lane.
 - ``make handoff`` writes the grade's views as the variant ``fast`` (build/handoff/fast), with the
   same files as the other variants and the grade's constraints.
+
+Revision B
+==========
+
+Revision B is the next all-layer base of the 1.125 GHz design, laid out to take a metal-only
+change after tape-out (``REVISION=b``, build/pss_lane_revb and build/pss_top_revb, signoff/
+pss_lane_revb.toml and pss_top_revb.toml, run r16). Its function is the released one, the frozen
+RTL with the late change, synthesized and laid out from scratch.
+
+Nothing changes at the pins or the outline. The outlines, every pin's position, layer and order,
+the power straps and their feed points, the clocks, resets, modes, port budgets and scan chains are
+release 1.0's, and the sign-off's frozen check holds ports, pins, pin order and outline to release
+1.0's layouts at both levels. The lane's insertion delay, which the top balances each lane's clock
+pin against, is given by the lane's timing views as before.
+
+What differs inside:
+
+- Spare cells stand in clusters on a regular grid over each level's standard-cell area: 20
+  clusters in the lane and 39 in the top, in the spine, beside the lane pins on both sides of the
+  boundary, at both ends of the spine and up every channel. Each cluster holds 24 gates of 19
+  library cells, two ``clk`` flops (``SDFHx1_ASAP7_75t_R``) and a tie cell; 2 ``ring_clk`` flops
+  stand beside the lane's register block, and 28 beside the spine's ring relays and node 0. The
+  mix, grid and bounds are in the specification, section Spare cells, and runs/pictures/
+  r16_pss_lane_revb_spares.png and r16_pss_top_revb_spares.png show where they are.
+- Far fewer hold buffers: 61 in the lane (release 1.0 638) and 262 in the spine (3,910), because
+  the scan chains keep each clock gate's flops together, the collectors' paired clock gates
+  share a leaf, and the repair pads only ends that miss its margin (r15).
+
+A metal-only change uses the spares as follows. Every spare has its inputs tied to its cluster's
+``TIELOx1_ASAP7_75t_R`` (net ``spare_cN_low``) and its outputs open, and is marked do-not-touch,
+so no repair moves, sizes or removes it. The change takes the nearest spare of the library cell it
+needs, moves its inputs from the tie net to the nets it must read, and connects its output. A flop
+is taken on the clock it needs, so the clock tree is never touched; the spare flops are off the
+scan chains. Only the changed nets are routed again, and the frozen check with ``base_layers``,
+``clock_tree``, ``pins``, ``pin_order`` and ``outline`` against revision B's DEF shows that the
+base layers are unchanged. ``make revb-trial`` is such a change, made on copies of both levels
+and checked this way (r17); the ECO stage of the late change (flow/eco.tcl) matches spares by
+function, drive and pins in the same way.
+
+``make handoff`` writes revision B's views as the variant ``revb`` (build/handoff/revb), with the
+same files as the other variants.
 
 Open items
 ==========

@@ -859,6 +859,37 @@ built into the tree, and marked right after clock-tree synthesis, before any rep
 the distances, the ties, the clocks and do-not-touch on the final database of each level. Spares
 must be at least 2% of each level's standard cells.
 
+.. list-table:: Spare cells as built (run r16)
+   :header-rows: 1
+
+   * - figure
+     - lane
+     - top
+   * - clusters, cells
+     - 20, 542
+     - 39, 1,081
+   * - share of the level's standard cells
+     - 2.79% of 19,420
+     - 4.77% of 22,680
+   * - flops on ``clk``, on ``ring_clk``
+     - 40, 2 (``ring_clk`` registers 1.7% of the flops)
+     - 78, 28 (13.2%)
+   * - area
+     - 64.3 um² (2.0% of the lane's cell area)
+     - 134.2 um²
+   * - leakage at TT
+     - 0.07 uW
+     - 0.14 uW
+   * - clock load, and its power at TT
+     - 20.0 fF, 55 uW
+     - 50.4 fF, 110 uW
+   * - utilization
+     - 58.91% placed (at most 70%), 59.37% routed (release 1.0 59.05%)
+     - spine cell area 3,628.7 um² (release 1.0 3,639.4 um²)
+   * - farthest cell from a gate kind, a ``clk`` flop, a ``ring_clk`` flop
+     - 23.2, 23.1, 16.5 um
+     - 26.4, 25.1, 39.0 um
+
 
 Power
 =====

@@ -159,3 +159,35 @@ cell area without taps, in um². A run's record is the .rst file named in the fi
      - as r13
      - as r13
      - as r13
+   * - `r15 <r15_hold_causes.rst>`_
+     - 992e820
+     - both, revision B layouts a (spares only), b and c (hold fixes; c the top's final
+       ``ring_clk`` spare sites)
+     - routed; hold buffers lane 652, 61, 61; top 1,655, 381, 262 (release 1.0: 638, 3,910)
+     - c: lane +25.7, top +28.3 (flow)
+     - 0
+     - c: lane +7.3, top +6.5 (flow)
+     - c: top 640 over the adjusted capacity (all edges with free tracks)
+     - 0 router markers
+     - c: 3,282.3 / 3,628.7
+   * - `r16 <r16_revb_signoff.rst>`_
+     - d64193d
+     - both, revision B (r15 c), whole sign-off and own checks
+     - SIGNOFF PASS at pss_lane_revb and pss_top_revb; own checks and spare check pass
+     - +30.5 / +28.7
+     - 0
+     - +3.8 / +6.6
+     - top 640 over the adjusted capacity (all edges with free tracks)
+     - 0 router markers, DRC pass
+     - 3,282.3 / 3,628.7
+   * - `r17 <r17_spare_trial.rst>`_
+     - b01cc15
+     - both, revision B, a metal-only change on copies (not released)
+     - signoff --only frozen,routing: frozen 0 changes in base layers, clock tree, pins and
+       outline; routing clean
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0 router markers
+     - unchanged

@@ -18,6 +18,19 @@ levels (`pss_lane_fast`, `pss_top_fast`); every own check of both grades passes,
 list is empty. Release 1.0 (runs r10 and r11) and release 1.1 (runs r13 and r14) are described
 at the end.
 
+**Revision B, runs r15 to r17:** the next all-layer base of the 1.125 GHz design, built for a
+metal-only change after tape-out (`REVISION=b`, signoff/pss_lane_revb.toml and
+pss_top_revb.toml). It is the released function laid out from scratch on the released outlines
+and pins, with spare cells on grids over both levels (the specification, section Spare cells)
+and the hold repair taken to its causes (r15: hold buffers 61 in the lane and 262 in the spine,
+against 638 and 3,910). Both levels give SIGNOFF PASS (`pss_lane_revb`, `pss_top_revb`, r16) with
+flat timing met in all eight placements, every own check and the spare check pass, and a trial
+metal-only change on copies of both levels kept base layers, clock tree, pins and outline (r17).
+Release 1.2 is not recorded yet: it needs a clean `make signoff` of all four designs and
+`signoff run --release` on all eight configurations.
+
+![Revision B's top: spare gates blue, clk spare flops green, ring_clk spare flops red (run r16, `make revb-spare-maps`)](runs/pictures/r16_pss_top_revb_spares.png)
+
 **1.25 GHz grade (0.800 ns), run r12:** the released function built from scratch at 0.800 ns on
 the released outlines and pins (`GRADE=fast`, signoff/pss_lane_fast.toml and pss_top_fast.toml).
 Both levels give SIGNOFF PASS (`pss_lane_fast`, `pss_top_fast`) with flat timing met in all eight
@@ -57,6 +70,20 @@ applied to a copy of the sources.
 | cells | lane ceiling 44,000, spine 30,000 | lane 17,951 synthesized, 20,098 routed (715 hold buffers); spine 15,316 synthesized, 21,752 routed (2,360 hold buffers) | r12 | within the ceilings |
 | threshold shares | SLVT at most 35% | lane 70.0% RVT, 22.5% LVT, 7.5% SLVT; spine 78.6 / 12.2 / 9.3%; whole 7.7% SLVT | r12 (`make own-checks-fast`) | met |
 | power and IR drop | lane 0.5%, top 2.5% | lane 56.0 mW in its own run (banks at Liberty plus 2.22 mW), 27.95 mW with banks at 2.22 mW; lane drop 0.381%; top 227.8 mW with 28 mW a lane, drop 1.81% | r12 | met |
+| **Revision B (1.125 GHz)** | | | | |
+| main clock, setup at SS | slack >= 0 at 0.8888 ns | lane +30.5 ps, top +28.7 ps (sign-off); flat +25.7 ps | r16 (d64193d) | met |
+| hold at FF | slack >= 0 | lane +3.8 ps, top +6.6 ps (both on input ports); flat +7.6 ps, +8.3 ps across a lane boundary (u_lane1) | r16 | met |
+| shift mode, 10 ns | slack >= 0 | flat setup +156.5 ps, hold +7.6 ps | r16 (`make own-checks-revb`) | met |
+| cycles per offset | at most 6 (revision B's limit) | 6, measured by both benches | r16 | met |
+| outlines, pins | release 1.0's | frozen check: ports, pins, pin order and outline unchanged at both levels; lane core 120.96 x 86.40 um pinned | r16 | met |
+| utilization | 70% placed | lane 58.91% placed with its spares | r16 | met |
+| spares | at least 2% of each level's cells; every kind within its bound | lane 542 (2.79%), farthest cell 23.2 um (bound 26); top 1,081 (4.77%), 26.4 um (bound 30); ring_clk flops 16.5 and 39.0 um (bounds 30, 44) | r16 (`make check-spares`) | met |
+| hold buffers by class | the expected count of each class (r15) | lane 61 (scan 30, ports 31); spine 262 (crossing 2, collectors 0, scan 48, ring ports 34, sample and candidate ports 178) | r15 | met |
+| clock | lane's largest insertion beside 1.0's 243.4 ps at SS | 242.0 ps, lane skew 17.5 ps; spine skew 57.7 ps (1.0 33.9 ps) | r16 (`make check-clock-report`) | reported |
+| cells | lane ceiling 44,000, spine 30,000 | lane 17,529 synthesized, 19,420 routed; spine 15,471 synthesized, 22,680 routed | r16 | within the ceilings |
+| power and IR drop | lane 0.5%, top 2.5% | lane 50.5 mW in its own run, 25.1 mW with banks at 2 mW, drop 0.344%; top 203.7 mW with 25 mW a lane, drop 1.61% | r16 | met |
+| metal-only change | base layers, clock tree, pins, outline kept | trial on copies of both levels: 0 changes, routing clean (not released) | r17 | shown |
+| DRC, LVS, routing | no marker | both levels: DRC and LVS pass, 0 router markers | r16 | met |
 
 Figures that depend on the banks' single typical Liberty view are estimates, as the sign-off
 command notes. The run table and the record of each run are in [runs/](runs/runs.rst), with
@@ -67,6 +94,16 @@ items that the chip inherits, are in [doc/integration.rst](doc/integration.rst).
 ### Open and listed
 
 - Nothing is on the pending list (signoff/pending is empty).
+- Revision B: release 1.2 is not recorded. The clean `make signoff` of all four designs and the
+  release runs of all eight configurations have not been made on a recorded commit.
+- Revision B: the sign-off's hold is thinner than release 1.0's (lane +3.8 ps, top +6.6 ps, both
+  on input ports with a minimum input delay of 0), since the repair no longer pads ends that
+  meet its margin; flat timing across the lane boundary is as before (r16).
+- Revision B: the top's global route ended 640 tracks over the adjusted capacity (294 in 1.0),
+  every edge with free tracks, and detailed routing was clean; the spine's clock skew is 57.7 ps
+  at SS against 33.9 ps (r16).
+- Revision B: the hold buffers left are on port paths (input budgets give 0 ps of hold) and on
+  scan hops between different clock gates, which a chain must have (r15).
 - 1.25 GHz grade: flat setup is +8.4 ps at SS and hold +7.2 ps at FF, thinner than 1.0's; the
   thinnest lane crossing is u_lane5's hold at FF, +11.6 ps (r12).
 - 1.25 GHz grade: the lane's power run takes the bench's workload at 0.8 ns by plusarg; the
@@ -112,6 +149,10 @@ a link to a cache folder; every stage reruns when the content of its inputs chan
     make handoff                         # views of both levels, frozen, ECO and fast (doc/integration.rst)
     make fast-lane fast-top              # the 1.25 GHz grade (GRADE=fast) to GDS, both levels
     make own-checks-fast                 # the own checks on the 1.25 GHz grade
+    make revb-lane revb-top              # revision B (REVISION=b) to GDS, both levels
+    make own-checks-revb                 # the own checks and the spare check on revision B
+    make revb-trial                      # a trial metal-only change on copies of revision B
+    make hold-classes                    # hold buffers of a routed level by class (BUILD=...)
     signoff run signoff/pss_lane.toml    # whole sign-off of a level (pss_top after pss_lane)
 
 `make signoff` builds both levels to GDS, runs the sign-off command whole on each (DRC and
@@ -119,11 +160,13 @@ mutants included) and the own checks, then builds the ECO lane and assembly, run
 benches on the patched RTL and against the frozen one, signs off `pss_lane_eco` and
 `pss_top_eco` whole with flat timing of the ECO in all eight placements, and builds the hand-off
 views. It then builds the 1.25 GHz grade from scratch, signs off `pss_lane_fast` and
-`pss_top_fast` whole and runs the grade's own checks, and writes the hand-off views of all three
-variants. It writes build/signoff/summary.txt and fails unless every level gives SIGNOFF PASS and
-every own check passes. A clean run of the whole target took 186 minutes on 15 cores (r13,
+`pss_top_fast` whole and runs the grade's own checks, does the same for revision B
+(`pss_lane_revb`, `pss_top_revb`, its own checks and the spare check), and writes the hand-off
+views of all four variants. It writes build/signoff/summary.txt and fails unless every level gives SIGNOFF PASS and
+every own check passes. A clean run of the whole target without revision B took 186 minutes on 15 cores (r13,
 commit bdc2116, `SIGNOFF_JOBS=10 THREADS=4`): 121 for release 1.0's part and 65 for the grade.
-The six whole sign-off runs, one at a time, are 180 of those minutes.
+The six whole sign-off runs, one at a time, are 180 of those minutes. Revision B adds two whole
+runs, which took 10 and 50 minutes in r16; a clean run with it has not been timed yet.
 
 The test command, which CI runs, is
 
@@ -134,8 +177,10 @@ with coverage and the mutation check through `signoff run --only`, takes the lan
 placement with its floorplan and scan check, proves that netlist equal to the RTL, runs the early
 sign-off of each level, and runs the ECO's benches on the patched RTL and against the frozen
 one. It also checks that the grade's generated constraints are current and takes the fast lane
-through placement with its early sign-off. CI (.ci/run, with an empty HOME) passed at commit
-bdc2116 in 1,525 s (25 minutes); it took 26 minutes at commit 2a8874c, before the grade's steps.
+through placement with its early sign-off, and revision B's lane through placement with its
+early sign-off and the spare check on its placed database. CI (.ci/run, with an empty HOME)
+passed at commit baa9141 in 1,680 s (28 minutes), before revision B's steps, which took 2
+minutes when run alone here.
 
 ## Release 1.0
 
