@@ -79,7 +79,9 @@ thinnest crossing is ``u_lane1``'s hold at FF, +8.3 ps (release 1.0: +23.3, +7.7
 The other own checks pass: scan shift through every chain (42 spare flops in the lane and 442 in
 the top, eight lanes' and the spine's, off the chains), no SLVT, 3 register stages from every
 lane's result to its summing register, the four-state reset run, the gate-level workload and the
-spare check.
+spare check. The floorplan checks of the layout steps pass too: the lane's aspect is 1.40 and it
+places at 58.91%, with chains of 648 and 649 flops and 80 on ``ring_clk`` and its 42 spare flops
+counted apart; the top's aspect is 2.501, its channels 11.88 um and its chains at most 688 flops.
 
 The sign-off's hold figures are thinner than release 1.0's because the repair now pads only the
 ends that miss its margin. Both worst ends are input ports whose minimum input delay is 0 in the
