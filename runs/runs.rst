@@ -191,3 +191,14 @@ cell area without taps, in um². A run's record is the .rst file named in the fi
      - not run
      - 0 router markers
      - unchanged
+   * - `r18 <r18_clean_signoff.rst>`_
+     - 44fa2d8
+     - all four designs, make signoff from a clean clone (241 minutes)
+     - SIGNOFF PASS at all eight configurations; every own check passes; hand-off files equal r13's
+       and r16's
+     - as r10, r12 and r16
+     - 0
+     - as r10, r12 and r16
+     - as r10, r12 and r16
+     - 0 router markers, DRC pass
+     - as r10, r12 and r16

@@ -26,7 +26,9 @@ and the hold repair taken to its causes (r15: hold buffers 61 in the lane and 26
 against 638 and 3,910). Both levels give SIGNOFF PASS (`pss_lane_revb`, `pss_top_revb`, r16) with
 flat timing met in all eight placements, every own check and the spare check pass, and a trial
 metal-only change on copies of both levels kept base layers, clock tree, pins and outline (r17).
-Release 1.2 is not recorded yet: it needs a clean `make signoff` of all four designs and
+A clean `make signoff` of all four designs from a fresh clone of commit 44fa2d8 gave SIGNOFF
+PASS at all eight configurations with every own check passing, in 241 minutes, and reproduced
+every recorded figure and hand-off file (r18). Release 1.2 is not recorded yet: it still needs
 `signoff run --release` on all eight configurations.
 
 ![Revision B's top: spare gates blue, clk spare flops green, ring_clk spare flops red (run r16, `make revb-spare-maps`)](runs/pictures/r16_pss_top_revb_spares.png)
@@ -94,8 +96,8 @@ items that the chip inherits, are in [doc/integration.rst](doc/integration.rst).
 ### Open and listed
 
 - Nothing is on the pending list (signoff/pending is empty).
-- Revision B: release 1.2 is not recorded. The clean `make signoff` of all four designs and the
-  release runs of all eight configurations have not been made on a recorded commit.
+- Revision B: release 1.2 is not recorded. The clean `make signoff` of all four designs passed
+  (r18, 44fa2d8), but `signoff run --release` has not been run on the eight configurations.
 - Revision B: the sign-off's hold is thinner than release 1.0's (lane +3.8 ps, top +6.6 ps, both
   on input ports with a minimum input delay of 0), since the repair no longer pads ends that
   meet its margin; flat timing across the lane boundary is as before (r16).
@@ -165,8 +167,8 @@ views. It then builds the 1.25 GHz grade from scratch, signs off `pss_lane_fast`
 views of all four variants. It writes build/signoff/summary.txt and fails unless every level gives SIGNOFF PASS and
 every own check passes. A clean run of the whole target without revision B took 186 minutes on 15 cores (r13,
 commit bdc2116, `SIGNOFF_JOBS=10 THREADS=4`): 121 for release 1.0's part and 65 for the grade.
-The six whole sign-off runs, one at a time, are 180 of those minutes. Revision B adds two whole
-runs, which took 10 and 50 minutes in r16; a clean run with it has not been timed yet.
+The six whole sign-off runs, one at a time, are 180 of those minutes. With revision B a clean
+run took 241 minutes (r18, commit 44fa2d8).
 
 The test command, which CI runs, is
 
