@@ -202,3 +202,13 @@ cell area without taps, in um². A run's record is the .rst file named in the fi
      - as r10, r12 and r16
      - 0 router markers, DRC pass
      - as r10, r12 and r16
+   * - `r19 <r19_release.rst>`_
+     - 44fa2d8
+     - all four designs, release runs on r18's build
+     - signoff run --release: SIGNOFF PASS at all eight configurations
+     - as r18
+     - 0
+     - as r18
+     - as r18
+     - as r18
+     - as r18

@@ -11,12 +11,13 @@ registers in [doc/interface.rst](doc/interface.rst), the plan's review in
 
 ![The routed top: lanes 0-3 above the spine, 4-7 mirrored below (run r07; r10 rebuilt it byte for byte)](runs/pictures/r07_pss_top_routed.png)
 
-**Status: signed off, both grades.** `make signoff` from a clean clone (run r13, commit bdc2116,
-186 minutes) gives SIGNOFF PASS for the lane (`pss_lane`) and the top (`pss_top`), for the late
-change (ECO) at both levels (`pss_lane_eco`, `pss_top_eco`), and for the 1.25 GHz grade at both
-levels (`pss_lane_fast`, `pss_top_fast`); every own check of both grades passes, and the pending
-list is empty. Release 1.0 (runs r10 and r11) and release 1.1 (runs r13 and r14) are described
-at the end.
+**Status: signed off, all four designs.** `make signoff` from a clean clone (run r18, commit
+44fa2d8, 241 minutes) gives SIGNOFF PASS for the lane (`pss_lane`) and the top (`pss_top`), for
+the late change (ECO) at both levels (`pss_lane_eco`, `pss_top_eco`), for the 1.25 GHz grade at
+both levels (`pss_lane_fast`, `pss_top_fast`) and for revision B at both levels
+(`pss_lane_revb`, `pss_top_revb`); every own check passes, and the pending list is empty.
+Release 1.0 (runs r10 and r11), release 1.1 (runs r13 and r14) and release 1.2 (runs r18 and
+r19) are described at the end.
 
 **Revision B, runs r15 to r17:** the next all-layer base of the 1.125 GHz design, built for a
 metal-only change after tape-out (`REVISION=b`, signoff/pss_lane_revb.toml and
@@ -28,8 +29,8 @@ flat timing met in all eight placements, every own check and the spare check pas
 metal-only change on copies of both levels kept base layers, clock tree, pins and outline (r17).
 A clean `make signoff` of all four designs from a fresh clone of commit 44fa2d8 gave SIGNOFF
 PASS at all eight configurations with every own check passing, in 241 minutes, and reproduced
-every recorded figure and hand-off file (r18). Release 1.2 is not recorded yet: it still needs
-`signoff run --release` on all eight configurations.
+every recorded figure and hand-off file (r18). On that build, `signoff run --release` gave
+SIGNOFF PASS at all eight configurations (r19): release 1.2.
 
 ![Revision B's top: spare gates blue, clk spare flops green, ring_clk spare flops red (run r16, `make revb-spare-maps`)](runs/pictures/r16_pss_top_revb_spares.png)
 
@@ -73,7 +74,7 @@ applied to a copy of the sources.
 | threshold shares | SLVT at most 35% | lane 70.0% RVT, 22.5% LVT, 7.5% SLVT; spine 78.6 / 12.2 / 9.3%; whole 7.7% SLVT | r12 (`make own-checks-fast`) | met |
 | power and IR drop | lane 0.5%, top 2.5% | lane 56.0 mW in its own run (banks at Liberty plus 2.22 mW), 27.95 mW with banks at 2.22 mW; lane drop 0.381%; top 227.8 mW with 28 mW a lane, drop 1.81% | r12 | met |
 | **Revision B (1.125 GHz)** | | | | |
-| main clock, setup at SS | slack >= 0 at 0.8888 ns | lane +30.5 ps, top +28.7 ps (sign-off); flat +25.7 ps | r16 (d64193d) | met |
+| main clock, setup at SS | slack >= 0 at 0.8888 ns | lane +30.5 ps, top +28.7 ps (sign-off); flat +25.7 ps | r16 (d64193d); equal in r18 and r19 (44fa2d8) | met |
 | hold at FF | slack >= 0 | lane +3.8 ps, top +6.6 ps (both on input ports); flat +7.6 ps, +8.3 ps across a lane boundary (u_lane1) | r16 | met |
 | shift mode, 10 ns | slack >= 0 | flat setup +156.5 ps, hold +7.6 ps | r16 (`make own-checks-revb`) | met |
 | cycles per offset | at most 6 (revision B's limit) | 6, measured by both benches | r16 | met |
@@ -96,8 +97,6 @@ items that the chip inherits, are in [doc/integration.rst](doc/integration.rst).
 ### Open and listed
 
 - Nothing is on the pending list (signoff/pending is empty).
-- Revision B: release 1.2 is not recorded. The clean `make signoff` of all four designs passed
-  (r18, 44fa2d8), but `signoff run --release` has not been run on the eight configurations.
 - Revision B: the sign-off's hold is thinner than release 1.0's (lane +3.8 ps, top +6.6 ps, both
   on input ports with a minimum input delay of 0), since the repair no longer pads ends that
   meet its margin; flat timing across the lane boundary is as before (r16).
@@ -222,3 +221,29 @@ Release 1.0's design is unchanged and keeps signing off.
 - Open: nothing on the pending list. The items listed under "Open and listed" above go with the
   release, the grade's among them (thinner flat margins, the fast top's global-route overflow
   over the adjusted capacity, the layout tool's timer under case analysis).
+
+## Release 1.2
+
+Release 1.2 is the commit that records runs r18 and r19. It adds revision B of the 1.125 GHz
+design, the next all-layer base for tape-out: the released function (the frozen RTL with the
+late change) laid out from scratch on release 1.0's outlines, pins and pin order, with spare
+cells on grids over both levels for a metal-only change (the specification, section Spare
+cells) and the hold repair taken to its causes (r15). Its configurations are
+signoff/pss_lane_revb.toml and pss_top_revb.toml (`REVISION=b`; the build and sign-off in r15
+and r16, the trial metal-only change in r17). Release 1.0's design and the 1.25 GHz grade are
+unchanged and keep signing off.
+
+- Clean build (r18): `make signoff` in a fresh clone of commit 44fa2d8 with an empty build folder
+  gives SIGNOFF PASS at all eight configurations, every own check of release 1.0, the grade and
+  revision B passes (the spare check included), and it took 241 minutes. runs/signoff.csv came
+  out unchanged; the hand-off files of release 1.0 and the grade equal r13's, GDS included, and
+  revision B's equal r16's build.
+- Release runs (`signoff run --release`, r19, on r18's build): SIGNOFF PASS at pss_lane,
+  pss_lane_eco, pss_lane_fast, pss_lane_revb, pss_top, pss_top_eco, pss_top_fast and
+  pss_top_revb; nothing open, every record check 16 of 16.
+- `make handoff` adds revision B's views (variant `revb`), and doc/integration.rst says what
+  differs for the integrator (nothing at the pins or outline), where the spares are and how a
+  metal-only change uses them.
+- Open: nothing on the pending list. The items listed under "Open and listed" above go with the
+  release, revision B's among them (thinner sign-off hold on input ports, the spine's clock skew
+  and the top's global-route overflow over the adjusted capacity).
