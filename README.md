@@ -179,9 +179,9 @@ placement with its floorplan and scan check, proves that netlist equal to the RT
 sign-off of each level, and runs the ECO's benches on the patched RTL and against the frozen
 one. It also checks that the grade's generated constraints are current and takes the fast lane
 through placement with its early sign-off, and revision B's lane through placement with its
-early sign-off and the spare check on its placed database. CI (.ci/run, with an empty HOME)
-passed at commit baa9141 in 1,680 s (28 minutes), before revision B's steps, which took 2
-minutes when run alone here.
+early sign-off and the spare check on its placed database. CI (.ci/run, with an empty HOME, in a
+fresh clone) passed at commit d40433a (release 1.2), revision B's steps included, in 1,456 s
+(24 minutes).
 
 ## Release 1.0
 
