@@ -320,3 +320,36 @@ sides.
 The lane's result beats, their latency and the overrun rule are given in the specification,
 section Lane datapath. While the lane's ``clk`` reset is asserted, ``res_vld`` and ``cfg_ready``
 are low and ``smp_vld`` is ignored. While its ring reset is asserted, ``ring_o`` is 0.
+
+
+Revision B1
+===========
+
+Revision B1 keeps every port, pin, frame and budget of revision B. What software sees changes in
+three places:
+
+.. list-table::
+   :header-rows: 1
+
+   * - register or port
+     - revision B
+     - revision B1
+   * - lane VERSION
+     - 0x0101
+     - 0x0102
+   * - node 0 VERSION
+     - 0x0100
+     - 0x0101
+   * - lane CONFIG
+     - bits 1:0 read back, bits 15:2 read 0
+     - bits 2:0 read back (bit 2 ``mute``), bits 15:3 read 0
+   * - candidate port
+     - an offset of metric 0 is a valid entry
+     - an offset of metric 0 is never listed, so its place is taken by an empty entry
+
+A lane's ``mute`` acts on whole searches, from the ``smp_first`` after it has crossed into
+``clk``. It follows the rows of CONFIG above: a write ahead of a START takes part in that search,
+a write in mid-search acts at the next one, and a write after the START frame but before busy
+reads 1 may act at either. A muted lane's results are all zero, so its carrier's sums are those of
+its other lanes. A carrier with all four lanes muted drains 16 empty entries, and the drain still
+starts once the last offset has reached both lists.

@@ -451,7 +451,7 @@ Node 0 registers
      - VERSION
      - RO
      - 0x0100
-     - design version
+     - design version, 0x0101 in revision B1
    * - 0x001
      - SEARCH_LEN
      - RW
@@ -527,12 +527,13 @@ Lane registers
      - VERSION
      - RO
      - 0x0101
-     - design version
+     - design version, 0x0102 in revision B1
    * - 0x001
      - CONFIG
      - RW
      - 0x0000
-     - bits 1:0 ``part_shift``, other bits read 0 and ignore writes
+     - bits 1:0 ``part_shift``, other bits read 0 and ignore writes; in revision B1 bit 2 is
+       ``mute`` and bits 15:3 read 0 and ignore writes
    * - 0x002
      - STATUS
      - see below
@@ -927,3 +928,67 @@ combine and result registers of each lane and the spine's collectors and lists. 
 enable is ``scan_en``. The flow's constraints leave ``scan_en`` free, so that shift paths through
 the gates get hold repair, and the sign-off modes hold it by case analysis at 0 in ``func`` and 1
 in ``shift``.
+
+
+Revision B1
+===========
+
+Revision B1 serves a handset configuration with two receive antennas. A lane whose antenna is
+unused is muted, so that it adds nothing to its carrier's four-lane sums, and an offset whose best
+sum is 0 is kept out of its carrier's peak list, so that a carrier with no live antenna ends its
+search with an empty list. The change is made in the metal layers alone on revision B's routed
+lane and top, from the spare cells. Pins, outline, port budgets and clock trees are revision B's.
+
+Lane mute
+---------
+
+Lane CONFIG bit 2 is ``mute``, read-write, reset 0. Bits 2:0 read back, and bits 15:3 read 0 and
+ignore writes. The held copy, the pending copy and the active copy of CONFIG each gain the bit, and
+it crosses into ``clk`` with ``part_shift`` by the same request and acknowledge handshake, so
+``cfg_ready`` covers both fields. The pending ``mute`` becomes active with ``part_shift`` when a
+sample flagged ``smp_first`` is accepted, and that sample is the first one that it acts on. A
+write in mid-search therefore acts at the next search.
+
+While the active ``mute`` is 1, the lane takes every accepted sample as zero, I and Q, so every
+result of the search has magnitude 0 in every hypothesis, offset 0 included. Sample count,
+overrun and the results and their timing are unchanged. A search's results depend only on its own
+samples, because the first 128 beats of a search fill the banks and give no results. A search
+after a muted one, with ``mute`` 0, therefore gives exactly the results that revision B gives for
+the same samples, offset 0 included.
+
+Zero-metric offsets
+-------------------
+
+An offset whose best sum is 0 is not inserted, and its list is left as it was. The last offset of
+a search still marks its list as done when it is not inserted, and the drain starts when both
+lists are done, as before. A carrier whose four lanes are muted therefore drains 16 empty entries,
+and a carrier with one to three muted lanes ranks the sums of the others. An offset with a best
+sum of 1 or more is inserted as in revision B.
+
+Versions
+--------
+
+The lane's VERSION reads 0x0102 (revision B: 0x0101) and node 0's reads 0x0101 (revision B:
+0x0100). The other registers, the frames and the ring's latency are unchanged.
+
+Changed expectations of the locked testbenches
+----------------------------------------------
+
+Revision B's testbenches and model stay as they are. Revision B1's bench and model changes are
+patches on top of them, and the expectations that B1 changes are these, and no others:
+
+- Lane testbench: VERSION reads 0x0102.
+- Top testbench: node 0's VERSION reads 0x0101, and every lane's reads 0x0102.
+- Top testbench, register model: a lane's CONFIG keeps bits 2:0 of every write, and reads back
+  bits 2:0. A lane whose active ``mute`` is 1 contributes 0 to the expected sums of a search, as
+  the reference model computes them.
+- Top testbench, ``ties``, first search: carrier 0 ranks 11 to 15, which revision B fills with
+  offsets 0 to 4 at metric 0, are empty entries.
+- Top testbench, ``ties``, second search: carrier 0, whose samples are all zero, drains 16 empty
+  entries in place of offsets 0 to 15 at metric 0.
+
+The reference model takes ``mute`` as a lane input of each search and leaves out offsets whose
+best sum is 0. Revision B1's new runs test each boundary above: a ``mute`` write in mid-search,
+``mute`` on the first offset of a search, the search after a muted one, the last offset of a
+search at metric 0, one and four lanes of a carrier muted, CONFIG read-back, and both VERSION
+values. Each new or changed test passes on revision B1's RTL and fails on revision B's.
