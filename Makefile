@@ -2,7 +2,8 @@ LEVEL ?= pss_lane
 .DEFAULT_GOAL := ci-flow
 # GRADE=fast builds the 1.25 GHz grade (0.800 ns) in build/LEVEL_fast, from constraints/fast and
 # the patched sources; REVISION=b builds revision B of the 1.125 GHz design in build/LEVEL_revb,
-# from the patched sources with spare cells over both levels; with neither, release 1.0
+# from the patched sources with spare cells over both levels; REVISION=b1 builds revision B1 by a
+# metal-only change on revision B's layouts (b1/b1.mk); with neither, release 1.0
 GRADE ?=
 REVISION ?=
 ifeq ($(GRADE):$(REVISION),fast:)
@@ -11,11 +12,14 @@ SDC_DIR := constraints/fast
 else ifeq ($(GRADE):$(REVISION),:b)
 BUILD ?= build/$(LEVEL)_revb
 SDC_DIR := constraints
+else ifeq ($(GRADE):$(REVISION),:b1)
+BUILD ?= build/$(LEVEL)_b1
+SDC_DIR := constraints
 else ifeq ($(GRADE):$(REVISION),:)
 BUILD ?= build/$(LEVEL)
 SDC_DIR := constraints
 else
-$(error GRADE is fast or empty and REVISION is b or empty, not both set: $(GRADE) $(REVISION))
+$(error GRADE is fast or empty and REVISION is b, b1 or empty, not both set: $(GRADE) $(REVISION))
 endif
 LOGS := $(BUILD)/logs
 REPORTS := $(BUILD)/reports
@@ -59,8 +63,9 @@ export FLOW_SDC := $(SDC_DIR)/$(LEVEL)_flow.sdc
 SDC_FILES := $(wildcard $(SDC_DIR)/$(LEVEL)_*.sdc)
 
 # synthesis
-# (the 1.25 GHz grade and revision B read the patched copy that `make eco-src` writes)
-RTL_ROOT := $(if $(filter fast,$(GRADE))$(filter b,$(REVISION)),build/eco/src/)
+# (the 1.25 GHz grade and revision B read the patched copy that `make eco-src` writes, and
+# revision B1 the copy that `make b1-src` writes)
+RTL_ROOT := $(if $(filter b1,$(REVISION)),build/b1/src/,$(if $(filter fast,$(GRADE))$(filter b,$(REVISION)),build/eco/src/))
 RTL := $(if $(wildcard $(RTL_ROOT)designs/$(LEVEL).json), \
   $(filter $(RTL_ROOT)rtl/%,$(shell jq -r '.files[]' $(RTL_ROOT)designs/$(LEVEL).json)), \
   $(sort $(wildcard $(RTL_ROOT)rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard $(RTL_ROOT)rtl/*.sv))))
@@ -115,7 +120,7 @@ export FLOW_PLACED_STAGE ?= 3_4_spares
 STAGE_TCL := flow/common.tcl $(SDC_FILES)
 SYNTH_NETLIST := $(BUILD)/1_synth.v
 
--include $(wildcard flow/*.mk eco/*.mk)
+-include $(wildcard flow/*.mk eco/*.mk b1/*.mk)
 
 PLACED := $(BUILD)/$(FLOW_PLACED_STAGE)
 
