@@ -8,7 +8,7 @@ REVB_LANE_MAKE = $(MAKE) --no-print-directory REVISION=b LEVEL=pss_lane BUILD=$(
 REVB_TOP_MAKE = $(MAKE) --no-print-directory REVISION=b LEVEL=pss_top BUILD=$(REVB_TOP_BUILD) \
   LANE_BUILD=$(REVB_LANE_BUILD)
 
-ifeq ($(REVISION),b)
+ifneq ($(filter b b1,$(REVISION)),)
 
 # spare cells: the same cluster at every site of the level's grids, gates and a tie kept from
 # repair at once, flops built into the clock tree first (flow/spare_grid.tcl)
