@@ -84,3 +84,20 @@ own-checks-b1: b1-src
 	$(MAKE) --no-print-directory REVISION=b1 $(B1_CHECK_ARGS) own-checks || failed=1; \
 	$(MAKE) --no-print-directory REVISION=b1 $(B1_CHECK_ARGS) check-spares-b1 || failed=1; \
 	exit $$failed
+
+# pictures of both routed levels of B1 from their GDS, signal metals shown and the taken spares
+# framed, in each level's reports folder
+.PHONY: b1-pictures b1-picture-level
+
+b1-pictures:
+	@$(B1_LANE_MAKE) b1-picture-level PICTURE_GDS=$(B1_LANE_BUILD)/views/pss_lane.gds PICTURE_WIDTH=700 \
+	  PICTURE_LAYERS="20 30 40 50 60" PICTURE_FRAME=2
+	@$(B1_TOP_MAKE) b1-picture-level PICTURE_GDS=$(B1_TOP_BUILD)/6_final.gds PICTURE_WIDTH=1000 \
+	  PICTURE_LAYERS="20 30 40 50 60 70" PICTURE_FRAME=4
+
+b1-picture-level:
+	@$(STAGE) 8_b1_picture $(LOGS)/8_b1_picture.log \
+	  "$(PICTURE_GDS) $(FINAL).def $(REPORTS)/b1_change.txt scripts/used_spares_picture.py" \
+	  "$(REPORTS)/$(LEVEL)_b1_routed.png" $(PYTHON_EXE) scripts/used_spares_picture.py $(PICTURE_GDS) $(FINAL).def \
+	  $(REPORTS)/b1_change.txt $(REPORTS)/$(LEVEL)_b1_routed.png $(addprefix --lef ,$(FLOW_LEFS)) \
+	  --width $(PICTURE_WIDTH) --layers $(PICTURE_LAYERS) --frame $(PICTURE_FRAME)

@@ -110,8 +110,8 @@ if {$level eq "pss_lane"} {
   # Offsets of metric 0 are not inserted: each list's insert register also needs a bit of the
   # candidate metric set. The metric is read at the collector's best register, where it is ready
   # earliest, as the AND of its QN outputs (every bit zero) in two halves of nine bits, which the
-  # x1 gates form in two levels beside the collector. A buffer carries each half the 160 um to the
-  # list, where an AOI21 ends the insert register's input. The gates of the second level are
+  # x1 gates form in two levels beside the collector. A buffer there and a four-fold one half way
+  # carry each half on to the list, 160 um away, where an AOI21 ends the insert register's input. The gates of the second level are
   # taken first and the two lists take turns, so that the spares nearest the collectors go where
   # the path is longest.
   set bits {}
@@ -156,15 +156,21 @@ if {$level eq "pss_lane"} {
     rewire [$inst findITerm Y] $net
     lappend taken [list metric${list}_zero_$first [$inst getName] [master_of $inst] and3]
   }
+  set relays {}
+  foreach half {0 1} {
+    foreach list {0 1} {
+      lassign [dict get $home $list] from_x from_y
+      lassign [centre [find_inst "^u_peaklist$list\\.insert_q\\\$"]] to_x to_y
+      set place [list [expr {($from_x + $to_x) / 2}] [expr {($from_y + $to_y) / 2}]]
+      set start [take metric${list}_drive$half buf [list [dict get $second_level $list $half]] [list $from_x $from_y]]
+      dict lappend relays $list [take metric${list}_relay$half relay [list $start] $place]
+    }
+  }
   foreach list {0 1} {
     set insert [find_inst "^u_peaklist$list\\.insert_q\\\$"]
     set cell [cell_before $insert D NOR2*]
-    set relays {}
-    foreach half {0 1} {
-      lappend relays [take metric${list}_relay$half buf [list [dict get $second_level $list $half]] [dict get $home $list]]
-    }
     set refused [take insert${list}_refused or2 [list [pin_net $cell A] [pin_net $cell B]] [centre $insert]]
-    rewire [$insert findITerm D] [take insert${list}_next aoi21 [list {*}$relays $refused] [centre $insert]]
+    rewire [$insert findITerm D] [take insert${list}_next aoi21 [list {*}[dict get $relays $list] $refused] [centre $insert]]
   }
 
   # node 0's VERSION 0x0101: bit 0 gains bit 8's VERSION term

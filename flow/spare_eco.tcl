@@ -109,6 +109,7 @@ set ::spare_forms {
   inv_strong {INVx2_ASAP7_75t_R {A a} INVx1_ASAP7_75t_R {A a}}
   buf    {BUFx4_ASAP7_75t_R {A a} BUFx2_ASAP7_75t_R {A a}}
   hold   {BUFx2_ASAP7_75t_R {A a}}
+  relay  {BUFx4_ASAP7_75t_R {A a}}
   ao32   {AO32x1_ASAP7_75t_R {A1 a A2 b A3 c B1 d B2 e}}
   or2    {OR2x2_ASAP7_75t_R {A a B b} AO21x1_ASAP7_75t_R {A1 a A2 a B b} AO22x1_ASAP7_75t_R {A1 a A2 a B1 b B2 b}
           OR3x1_ASAP7_75t_R {A a B b C b} AO221x1_ASAP7_75t_R {A1 a A2 a B1 b B2 b C b}}
