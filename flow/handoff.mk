@@ -1,5 +1,5 @@
-# hand-off of both levels, frozen, eco, the 1.25 GHz grade (fast) and revision B (revb), in
-# build/handoff/VARIANT/LEVEL
+# hand-off of both levels, frozen, eco, the 1.25 GHz grade (fast), revision B (revb) and revision B1
+# (b1), in build/handoff/VARIANT/LEVEL
 HANDOFF := build/handoff
 HANDOFF_LANE ?= build/pss_lane
 HANDOFF_TOP ?= build/pss_top
@@ -11,10 +11,12 @@ HANDOFF_FROZEN_LAYOUTS ?= handoff-frozen-layouts
 HANDOFF_ECO_LAYOUTS ?= eco-lane eco-top
 HANDOFF_FAST_LAYOUTS ?= fast-top
 HANDOFF_REVB_LAYOUTS ?= revb-top
+HANDOFF_B1_LAYOUTS ?= b1-top
 
-.PHONY: handoff handoff-frozen handoff-eco handoff-fast handoff-revb handoff-frozen-layouts handoff-variant
+.PHONY: handoff handoff-frozen handoff-eco handoff-fast handoff-revb handoff-b1 handoff-frozen-layouts \
+        handoff-variant
 
-handoff: handoff-frozen handoff-eco handoff-fast handoff-revb
+handoff: handoff-frozen handoff-eco handoff-fast handoff-revb handoff-b1
 
 handoff-frozen-layouts:
 	$(MAKE) LEVEL=pss_lane BUILD=$(HANDOFF_LANE) views gds
@@ -35,6 +37,10 @@ handoff-fast: $(HANDOFF_FAST_LAYOUTS)
 handoff-revb: $(HANDOFF_REVB_LAYOUTS)
 	$(MAKE) REVISION=b LEVEL=pss_top BUILD=$(REVB_TOP_BUILD) LANE_BUILD=$(REVB_LANE_BUILD) \
 	  HANDOFF_TOP_BUILD=$(REVB_TOP_BUILD) HANDOFF_VARIANT=revb handoff-variant
+
+handoff-b1: $(HANDOFF_B1_LAYOUTS)
+	$(MAKE) REVISION=b1 LEVEL=pss_top BUILD=$(B1_TOP_BUILD) LANE_BUILD=$(B1_LANE_BUILD) \
+	  HANDOFF_TOP_BUILD=$(B1_TOP_BUILD) HANDOFF_VARIANT=b1 handoff-variant
 
 ifeq ($(LEVEL),pss_top)
 

@@ -2,7 +2,8 @@
 # Sign-off of the whole design, as `make signoff` runs it: both levels built to GDS, the sign-off
 # command whole on each level and the project's own checks, then the late change (ECO) on the
 # frozen layouts with its own whole runs, then the 1.25 GHz grade (GRADE=fast) built from scratch
-# with its whole runs and own checks, and the hand-off views of all three. Every step runs even when an
+# with its whole runs and own checks, revision B built from scratch with spare cells, revision B1
+# made on revision B's layouts from those spares, and the hand-off views of all five. Every step runs even when an
 # earlier one failed, as far as its inputs exist; the summary lists each step's result, and the
 # exit status is 0 only when every level gives SIGNOFF PASS and every own check passes.
 #
@@ -98,11 +99,21 @@ top_run=$!
 step "own checks, fast" $out/logs/own_checks_fast.log make THREADS=$threads own-checks-fast
 wait $top_run
 
-# revision B: the lane's sign-off, then the top's beside revision B's own checks
+# revision B: the lane's sign-off, then the top's beside revision B's own checks and revision B1's
+# change on revision B's layouts, with its reports, pictures, masks and benches
 whole signoff/pss_lane_revb.toml
 whole signoff/pss_top_revb.toml &
 top_run=$!
 step "own checks, revision B" $out/logs/own_checks_revb.log make THREADS=$threads own-checks-revb
+step "revision B1 layout" $out/logs/b1_layout.log make THREADS=$threads b1-top b1-report b1-pictures b1-masks
+step "revision B1 benches" $out/logs/b1_bench.log make THREADS=$threads b1-bench b1-bench-revb b1-model-check
+wait $top_run
+
+# revision B1: the lane's sign-off, then the top's beside B1's own checks
+whole signoff/pss_lane_b1.toml
+whole signoff/pss_top_b1.toml &
+top_run=$!
+step "own checks, revision B1" $out/logs/own_checks_b1.log make THREADS=$threads own-checks-b1
 wait $top_run
 step "hand-off views" $out/logs/handoff.log make THREADS=$threads handoff
 
@@ -112,6 +123,8 @@ echo "  1.25 GHz grade:" >> $summary.tmp
 grep -h . build/checks_fast/*.txt 2>/dev/null | sed 's/^/    /' >> $summary.tmp
 echo "  revision B:" >> $summary.tmp
 grep -h . build/checks_revb/*.txt 2>/dev/null | sed 's/^/    /' >> $summary.tmp
+echo "  revision B1:" >> $summary.tmp
+grep -h . build/checks_b1/*.txt 2>/dev/null | sed 's/^/    /' >> $summary.tmp
 mv $summary.tmp $summary
 echo "[$(stamp)] make signoff: summary in $summary"
 cat $summary
