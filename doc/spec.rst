@@ -965,6 +965,51 @@ lists are done, as before. A carrier whose four lanes are muted therefore drains
 and a carrier with one to three muted lanes ranks the sums of the others. An offset with a best
 sum of 1 or more is inserted as in revision B.
 
+Metal-only change
+-----------------
+
+The change is made by ``flow/b1_eco.tcl`` on revision B's routed databases of both levels. Every
+new cell is a spare and every new connection is metal and vias, so no cell is added, moved,
+resized or removed. The stage finds the logic that it joins by query from the registers around it
+(the AO32 that loads each CONFIG, held, pending and active bit of ``part_shift``, the read
+multiplexer of the frame bits and the peak lists' insert registers), checks that structure, and
+stops with the cause if a cell is not what it expects or no spare of a kind is left.
+
+.. list-table::
+   :header-rows: 1
+
+   * - logic
+     - spares
+     - placed beside
+   * - CONFIG bit 2 and its held copy, on ``ring_clk``
+     - 2 ``ring_clk`` flops, 2 AO32, 3 inverters
+     - the lane's ``u_regs``, where both ``ring_clk`` spare flops stand
+   * - CONFIG read-back and VERSION 0x0102
+     - 2 AO32, one input of the bit 0 read gate moved to a spare tie
+     - the ring output registers
+   * - pending and active ``mute``, on ``clk``
+     - 2 ``clk`` flops, 2 AO32, 2 inverters
+     - ``shift_pend_q`` and ``part_shift_q``
+   * - sample gating
+     - 2 inverters, 14 AND2-type gates
+     - the delay line's newest tap
+   * - zero-metric test, each list
+     - 8 AND3-type gates, a buffer and a four-fold relay for each half of the metric, an OR2 and
+       an AOI21
+     - the collectors' best registers, with the AOI21 at the insert register
+   * - node 0 VERSION 0x0101
+     - 1 AO32
+     - node 0's frame register
+
+The gates sit where the timing report shows the slack. The active ``mute`` carries the lane's
+``clk`` reset, whose buffer tree reaches it about 0.7 ns after the clock at SS, so it cannot gate
+the sample register's outputs ahead of the adders: that path missed setup by 0.30 ns. It gates
+the inputs of the newest tap registers instead, after the adders, which is the same because a zero
+sample gives zero sums. The zero-metric test reads the metric at the collectors' best registers,
+where it is ready earliest, and keeps its x1 gates beside them, so that only two buffered nets a
+list cross the 160 um to the peak list. Each flop taken from the spares joins a scan chain of its
+own clock beside it. The figures are in the run record of revision B1's change.
+
 Versions
 --------
 
