@@ -325,6 +325,51 @@ bad-check-spares:
 	@grep -q 'over the bound' $(SPARES_BAD)/bound/spares-pss_lane.txt || \
 	  { echo "bad-check-spares: the 1 um bound was not the reason"; exit 1; }
 
+# Revision B1 took some of revision B's spares. Each B1 level is checked with its change's list
+# (b1_change.txt) and revision B's settings, which REVISION=b1 keeps. Ties, clocks, dont_touch and
+# the share fail on what is left, and the base's kinds and distance bounds are only reported.
+.PHONY: check-spares-b1 bad-check-spares-b1
+
+SPARES_B1_LANE_BUILD ?= build/pss_lane_b1
+SPARES_B1_TOP_BUILD ?= build/pss_top_b1
+SPARES_B1 := $(CHECKS)/spares-b1
+SPARES_B1_BAD := $(CHECKS)/bad/spares-b1
+spares_b1_build = $(if $(filter pss_top,$(1)),$(SPARES_B1_TOP_BUILD),$(SPARES_B1_LANE_BUILD))
+
+$(SPARES_B1)/%/spares.rpt: checks-always
+	$(call spares_part,$*,$(call spares_b1_build,$*)/6_final.odb,$(@D),SPARES_CHANGE=$(call spares_b1_build,$*)/reports/b1_change.txt)
+
+check-spares-b1:
+	@rm -rf $(SPARES_B1)
+	@$(CHECKS_MAKE) REVISION=b1 LEVEL=pss_lane $(SPARES_B1)/pss_lane/spares.rpt
+	@$(CHECKS_MAKE) REVISION=b1 LEVEL=pss_top $(SPARES_B1)/pss_top/spares.rpt
+	@$(call combine,spares-b1,$(SPARES_B1)/pss_lane/spares-pss_lane.txt $(SPARES_B1)/pss_top/spares-pss_top.txt)
+
+# A copy of the B1 lane with a remaining spare flop's clock and gate input cut and dont_touch
+# cleared on a third must fail on each of them. The good B1 lane must then fail on a 2.7% share,
+# which revision B's 2.79% would meet.
+ifeq ($(REVISION):$(LEVEL),b1:pss_lane)
+bad-check-spares-b1:
+	@rm -rf $(SPARES_B1_BAD); mkdir -p $(SPARES_B1_BAD)
+	env SPARES_DB=$(SPARES_B1_LANE_BUILD)/6_final.odb SPARES_CHANGE=$(SPARES_B1_LANE_BUILD)/reports/b1_change.txt \
+	  SPARES_BAD_DB=$(SPARES_B1_BAD)/pss_lane.odb SPARES_PICKED=$(SPARES_B1_BAD)/picked.txt \
+	  $(LAYOUT) tests/cases/spare_defect.tcl > $(SPARES_B1_BAD)/damage.log 2>&1
+	$(call spares_part,pss_lane,$(SPARES_B1_BAD)/pss_lane.odb,$(SPARES_B1_BAD)/damaged,\
+	  SPARES_CHANGE=$(SPARES_B1_LANE_BUILD)/reports/b1_change.txt)
+	@$(call expect_fail,$(SPARES_B1_BAD)/damaged/spares-pss_lane.txt)
+	@while IFS= read -r line; do grep -qxF -- "$$line" $(SPARES_B1_BAD)/damaged/spares.rpt || \
+	  { echo "bad-check-spares-b1: not reported:$$line"; exit 1; }; \
+	  echo "reported:$$line"; done < $(SPARES_B1_BAD)/picked.txt
+	$(call spares_part,pss_lane,$(SPARES_B1_LANE_BUILD)/6_final.odb,$(SPARES_B1_BAD)/share,\
+	  SPARES_CHANGE=$(SPARES_B1_LANE_BUILD)/reports/b1_change.txt FLOW_SPARE_SHARE=2.7)
+	@$(call expect_fail,$(SPARES_B1_BAD)/share/spares-pss_lane.txt)
+	@grep -q 'share [0-9.]*% under 2.7%' $(SPARES_B1_BAD)/share/spares-pss_lane.txt || \
+	  { echo "bad-check-spares-b1: the 2.7% share was not the reason"; exit 1; }
+else
+bad-check-spares-b1:
+	@$(CHECKS_MAKE) REVISION=b1 LEVEL=pss_lane bad-check-spares-b1
+endif
+
 # the floorplan and scan check of the lane, on its placed database with tighter targets: a
 # 500-flop chain limit and 50% placed utilization must both fail
 bad-check-floorplan:

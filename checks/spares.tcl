@@ -158,6 +158,35 @@ set ring_bound $::env(FLOW_SPARE_RING_BOUND)
 set share_least $::env(FLOW_SPARE_SHARE)
 set clocks {clk ring_clk}
 
+# A change that took spares lists them in SPARES_CHANGE (role, instance, master and function,
+# tab-separated). It is judged by what it left, and the base's kinds and bounds are only reported.
+set change [expr {[info exists ::env(SPARES_CHANGE)] ? [string trim $::env(SPARES_CHANGE)] : ""}]
+set taken {}
+if {$change ne ""} {
+  if {![file isfile $change]} {
+    give_up "$change is missing"
+  }
+  set list [open $change]
+  foreach line [split [read $list] \n] {
+    if {[string trim $line] eq ""} {
+      continue
+    }
+    set fields [split $line \t]
+    if {[llength $fields] != 4} {
+      give_up "$change has \"$line\", not role, instance, master and function"
+    }
+    lassign $fields role inst_name master_name function
+    if {[dict exists $taken $inst_name]} {
+      give_up "$change takes $inst_name twice"
+    }
+    dict set taken $inst_name [list $role $master_name $function]
+  }
+  close $list
+  if {![dict size $taken]} {
+    give_up "$change takes no spare"
+  }
+}
+
 if {![file isfile $stage]} {
   give_up "$stage is missing"
 }
@@ -188,6 +217,7 @@ set spare_gates {}
 set spare_flops {}
 set registers {}
 set roots {}
+set found {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set type [$master getType]
@@ -218,7 +248,7 @@ foreach inst [$block getInsts] {
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
   set inst_name [plain [$inst getName]]
-  if {[string match spare_* $inst_name]} {
+  if {[string match spare_* $inst_name] && ![dict exists $taken $inst_name]} {
     incr spare_count
     set spare_area [expr {$spare_area + [$master getWidth] * [$master getHeight]}]
     dict incr by_master $master_name
@@ -235,20 +265,52 @@ foreach inst [$block getInsts] {
     continue
   }
   lappend served $x $y $inst_name
+  set root ""
   if {[dict get $sequential $master_name]} {
     set root [clock_root [$inst findITerm CLK]]
     if {$root eq "ring_clk"} {
       lappend registers $x $y $inst_name
     }
   }
+
+  # a taken spare is logic now, and the remaining spares serve it too
+  if {[dict exists $taken $inst_name]} {
+    dict set found $inst_name [list $master_name $root]
+    if {[regexp {^spare_(.+)_(tie|gate\d+|flop\d+)$} $inst_name -> cluster]} {
+      dict set clusters $cluster 1
+    }
+  }
 }
 set spare_area [expr {$spare_area / double($units * $units)}]
 set share [expr {$cells ? 100.0 * $spare_count / $cells : 0.0}]
+
+# what the change took, by master and by clock
+set change_problems {}
+set taken_masters {}
+set taken_clocks {}
+dict for {inst_name entry} $taken {
+  lassign $entry role master_name
+  if {![dict exists $found $inst_name]} {
+    lappend change_problems "$inst_name ($role) is not a placed cell of $level"
+    continue
+  }
+  lassign [dict get $found $inst_name] placed_master root
+  if {![string match spare_* $inst_name]} {
+    lappend change_problems "$inst_name ($role) is not a spare"
+  } elseif {$placed_master ne $master_name} {
+    lappend change_problems "$inst_name ($role) is $placed_master, listed as $master_name"
+  }
+  dict incr taken_masters $placed_master
+  if {$root ne ""} {
+    dict incr taken_clocks $root
+  }
+}
 
 # ties: every input of a spare, but a flop's clock, on a net that a spare tie drives and only
 # spares load
 set tie_problems {}
 set tie_nets {}
+set tie_shared {}
 set inputs 0
 foreach inst $spares {
   foreach iterm [$inst getITerms] {
@@ -281,10 +343,16 @@ foreach inst $spares {
       }
       if {$problem eq ""} {
         foreach load [$net getITerms] {
-          if {![string match spare_* [plain [[$load getInst] getName]]]} {
-            set problem "on [plain [$net getName]], shared with [plain [[$load getInst] getName]]"
+          set load_name [plain [[$load getInst] getName]]
+          if {[string match spare_* $load_name] && ![dict exists $taken $load_name]} {
+            continue
+          }
+          if {$change eq ""} {
+            set problem "on [plain [$net getName]], shared with $load_name"
             break
           }
+          # a change may hold its own logic, taken spares included, low from a spare tie
+          dict lappend tie_shared [plain [$net getName]] $load_name/[[$load getMTerm] getName]
         }
       }
       dict set tie_nets $key $problem
@@ -364,12 +432,39 @@ if {![dict exists $by_master $tie_kind]} {
   lappend missing $tie_kind
 }
 
+# what the change used up, and the base's bounds that no longer hold
+set used_up {}
+set exceeded {}
+if {$change ne ""} {
+  foreach row $distances {
+    lassign $row kind count points worst limit
+    if {$worst eq ""} {
+      lappend used_up $kind
+      lappend exceeded [list inf "$kind (bound $limit, none left)"]
+    } elseif {$worst > $limit} {
+      lappend exceeded [list $worst [format "%s %.1f um (bound %s)" $kind $worst $limit]]
+    }
+  }
+  if {![dict exists $by_master $tie_kind]} {
+    lappend used_up $tie_kind
+  }
+  set exceeded [lmap entry [lsort -real -decreasing -index 0 $exceeded] {lindex $entry 1}]
+}
+
 # report
 set report [open $out/spares.rpt w]
 puts $report "$level, [file normalize $stage]"
+if {$change ne ""} {
+  puts $report "Change: [file normalize $change], [counted [dict size $taken] spare] taken"
+}
 puts $report ""
-puts $report "Standard cells: $cells, spares $spare_count ([format %.2f $share]%, at least $share_least%),\
-  spare area [format %.1f $spare_area] um2"
+if {$change eq ""} {
+  puts $report "Standard cells: $cells, spares $spare_count ([format %.2f $share]%, at least $share_least%),\
+    spare area [format %.1f $spare_area] um2"
+} else {
+  puts $report "Standard cells: $cells, spares left $spare_count ([format %.2f $share]%, at least $share_least%),\
+    spare area left [format %.1f $spare_area] um2"
+}
 puts $report "Not counted as standard cells:"
 dict for {type count} $excluded {
   puts $report "  [format %-16s $type] [format %7d $count]  [join [lsort [dict keys [dict get $excluded_masters $type]]] {, }]"
@@ -379,8 +474,12 @@ if {[llength $unplaced]} {
 }
 puts $report ""
 puts $report "Spares by master, in [dict size $clusters] clusters"
-puts $report [format "  %-26s %6s  %s" master count role]
-foreach master [lsort [dict keys $by_master]] {
+if {$change eq ""} {
+  puts $report [format "  %-26s %6s  %s" master count role]
+} else {
+  puts $report [format "  %-26s %6s %6s  %s" master left taken role]
+}
+foreach master [lsort -unique [concat [dict keys $by_master] [dict keys $taken_masters]]] {
   set role other
   if {$master eq $tie_kind} {
     set role tie
@@ -389,55 +488,110 @@ foreach master [lsort [dict keys $by_master]] {
   } elseif {[dict exists $kinds $master]} {
     set role "gate, [dict get $kinds $master] a cluster"
   }
-  puts $report [format "  %-26s %6d  %s" $master [dict get $by_master $master] $role]
+  set left [expr {[dict exists $by_master $master] ? [dict get $by_master $master] : 0}]
+  if {$change eq ""} {
+    puts $report [format "  %-26s %6d  %s" $master $left $role]
+  } else {
+    set took [expr {[dict exists $taken_masters $master] ? [dict get $taken_masters $master] : 0}]
+    puts $report [format "  %-26s %6d %6d  %s%s" $master $left $took $role [expr {$left ? "" : ", used up"}]]
+  }
 }
 puts $report ""
 puts $report "Spare flops by clock"
-foreach clock [lsort -unique [concat $clocks [dict keys $spare_flops]]] {
-  puts $report [format "  %-26s %6d" $clock [expr {[dict exists $spare_flops $clock] ? [llength [dict get $spare_flops $clock]] : 0}]]
+if {$change ne ""} {
+  puts $report [format "  %-26s %6s %6s" clock left taken]
+}
+foreach clock [lsort -unique [concat $clocks [dict keys $spare_flops] [dict keys $taken_clocks]]] {
+  set left [expr {[dict exists $spare_flops $clock] ? [llength [dict get $spare_flops $clock]] : 0}]
+  if {$change eq ""} {
+    puts $report [format "  %-26s %6d" $clock $left]
+  } else {
+    puts $report [format "  %-26s %6d %6d" $clock $left \
+      [expr {[dict exists $taken_clocks $clock] ? [dict get $taken_clocks $clock] : 0}]]
+  }
 }
 puts $report ""
-puts $report "Largest distance to the nearest spare of each kind, Manhattan between cell centres\
-  ([format %.1f $seconds] s)"
-puts $report [format "  %-30s %6s %7s %9s %7s  %s" kind spares served "um" bound "farthest cell, nearest spare"]
+if {$change eq ""} {
+  puts $report "Largest distance to the nearest spare of each kind, Manhattan between cell centres\
+    ([format %.1f $seconds] s)"
+  puts $report [format "  %-30s %6s %7s %9s %7s  %s" kind spares served "um" bound "farthest cell, nearest spare"]
+} else {
+  puts $report "Largest distance to the nearest remaining spare of each kind, the next change's budget,\
+    Manhattan between cell centres ([format %.1f $seconds] s)"
+  puts $report [format "  %-30s %6s %7s %9s %7s  %s" kind left served "um" bound "farthest cell, nearest spare"]
+}
 foreach row $distances {
   lassign $row kind count points worst limit point spare
   if {$worst eq ""} {
-    puts $report [format "  %-30s %6d %7d %9s %7s  %s" $kind $count $points - $limit "no spare"]
+    puts $report [format "  %-30s %6d %7d %9s %7s  %s" $kind $count $points - $limit \
+      [expr {$change eq "" ? "no spare" : "none left"}]]
   } else {
     puts $report [format "  %-30s %6d %7d %9.2f %7s  %s%s" $kind $count $points $worst $limit \
       [expr {$point eq "" ? "no cell to serve" : "$point, $spare"}] [expr {$worst > $limit ? "  OVER" : ""}]]
   }
 }
+if {$change ne ""} {
+  puts $report "Used up by the change: [expr {[llength $used_up] ? [join $used_up {, }] : "none"}]"
+  puts $report "Base bounds now exceeded: [expr {[llength $exceeded] ? [join $exceeded {, }] : "none"}]"
+}
 puts $report ""
-puts $report "Tie connections: $inputs spare inputs, [llength $tie_problems] not tied to a spare tie alone"
+if {$change eq ""} {
+  puts $report "Tie connections: $inputs spare inputs, [llength $tie_problems] not tied to a spare tie alone"
+} else {
+  puts $report "Tie connections: $inputs inputs of the remaining spares, [llength $tie_problems] not tied to a spare tie"
+}
 foreach problem $tie_problems {
   puts $report "  $problem"
 }
-puts $report "Clock connections: $flop_total spare flops, [llength $clock_problems] not clocked from [join $clocks { or }]"
+if {[dict size $tie_shared]} {
+  puts $report "Spare ties that also hold other cells low:"
+  dict for {net loads} $tie_shared {
+    puts $report "  $net: [join $loads {, }]"
+  }
+}
+set remaining [expr {$change eq "" ? "" : "remaining "}]
+puts $report "Clock connections: $flop_total ${remaining}spare flops, [llength $clock_problems] not clocked from\
+  [join $clocks { or }]"
 foreach problem $clock_problems {
   puts $report "  $problem"
 }
-puts $report "dont_touch: $spare_count spares, [llength $loose] without it"
+puts $report "dont_touch: $spare_count ${remaining}spares, [llength $loose] without it"
 foreach inst $loose {
   puts $report "  $inst"
+}
+if {$change ne ""} {
+  puts $report ""
+  puts $report "Taken by the change"
+  puts $report [format "  %-24s %-20s %-26s %-10s %s" role instance master clock function]
+  dict for {inst_name entry} $taken {
+    lassign $entry role master_name function
+    set root [expr {[dict exists $found $inst_name] ? [lindex [dict get $found $inst_name] 1] : ""}]
+    puts $report [format "  %-24s %-20s %-26s %-10s %s" $role $inst_name $master_name \
+      [expr {$root eq "" ? "-" : $root}] $function]
+  }
+  foreach problem $change_problems {
+    puts $report "  $problem"
+  }
 }
 close $report
 
 # result
 set failures {}
-if {[llength $missing]} {
+if {$change eq "" && [llength $missing]} {
   lappend failures "no spare of [join $missing {, }]"
 }
-if {[llength $unclocked]} {
+if {$change eq "" && [llength $unclocked]} {
   lappend failures "no spare flop on [join $unclocked { or }]"
 }
 if {[llength $unplaced]} {
   lappend failures "[counted [llength $unplaced] cell] not placed"
 }
-if {[llength $over]} {
+if {$change eq "" && [llength $over]} {
   set over [lsort -real -decreasing -index 0 $over]
   lappend failures "[counted [llength $over] kind] over the bound, [join [lmap entry [lrange $over 0 2] {lindex $entry 1}] {, }]"
+}
+if {[llength $change_problems]} {
+  lappend failures "[counted [llength $change_problems] {taken spare}] not as listed, first [lindex $change_problems 0]"
 }
 if {[llength $tie_problems]} {
   lappend failures "[counted [llength $tie_problems] {untied spare input}], first [lindex $tie_problems 0]"
@@ -457,6 +611,9 @@ set figures {}
 foreach row $distances {
   lassign $row kind count points worst limit
   if {$worst eq ""} {
+    if {$change ne "" && ![dict exists $kinds $kind]} {
+      lappend figures [format "%s flops 0 (bound %s)" [lindex $kind end] $limit]
+    }
     continue
   }
   if {[dict exists $kinds $kind]} {
@@ -470,15 +627,26 @@ foreach row $distances {
 if {$gate_worst ne ""} {
   set figures [linsert $figures 0 [format "gates farthest %.1f um (%s, bound %s)" {*}$gate_worst $bound]]
 }
-set summary [format "%d spares in %d clusters, %.2f%% of %d cells, %.1f um2" $spare_count [dict size $clusters] \
-  $share $cells $spare_area]
+if {$change eq ""} {
+  set summary [format "%d spares in %d clusters, %.2f%% of %d cells, %.1f um2" $spare_count [dict size $clusters] \
+    $share $cells $spare_area]
+} else {
+  set summary [format "%d spares left after %d taken, %.2f%% of %d cells (at least %s%%)" $spare_count \
+    [dict size $taken] $share $cells $share_least]
+}
 if {[llength $figures]} {
   append summary "; [join $figures {; }]"
 }
+if {$change ne ""} {
+  append summary "; used up: [expr {[llength $used_up] ? [join $used_up {, }] : "none"}]"
+  append summary "; bounds exceeded: [expr {[llength $exceeded] ? [join $exceeded {, }] : "none"}]"
+}
 if {[llength $failures]} {
   set line "FAIL $name: [join $failures {; }]; $summary"
-} else {
+} elseif {$change eq ""} {
   set line "PASS $name: $summary; ties, clocks and dont_touch clean"
+} else {
+  set line "PASS $name: $summary; ties, clocks and dont_touch clean on the remaining spares"
 }
 puts $result $line
 close $result

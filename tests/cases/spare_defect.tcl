@@ -1,10 +1,19 @@
 # A spare flop's clock and a spare gate's input are cut, and dont_touch is cleared on a third
 # spare. The report lines that must name them are written to SPARES_PICKED. The layout tool refuses
-# to disconnect a pin of a dont_touch cell, so the flag is lifted around the cut.
+# to disconnect a pin of a dont_touch cell, so the flag is lifted around the cut. The spares that
+# a change took (SPARES_CHANGE, its list) are left alone.
 read_db $::env(SPARES_DB)
+set taken {}
+if {[info exists ::env(SPARES_CHANGE)] && $::env(SPARES_CHANGE) ne ""} {
+  set list [open $::env(SPARES_CHANGE)]
+  foreach line [split [read $list] \n] {
+    dict set taken [lindex [split $line \t] 1] 1
+  }
+  close $list
+}
 set picked {}
 foreach inst [[ord::get_db_block] getInsts] {
-  if {![string match spare_* [$inst getName]]} {
+  if {![string match spare_* [$inst getName]] || [dict exists $taken [$inst getName]]} {
     continue
   }
   set clock [$inst findITerm CLK]
