@@ -522,6 +522,68 @@ function, drive and pins in the same way.
 ``make handoff`` writes revision B's views as the variant ``revb`` (build/handoff/revb), with the
 same files as the other variants.
 
+Revision B1
+===========
+
+Revision B1 is a metal-only change on revision B (``REVISION=b1``, build/pss_lane_b1 and
+build/pss_top_b1, signoff/pss_lane_b1.toml and pss_top_b1.toml, run r20). It adds lane CONFIG
+bit 2 ``mute`` for the two-antenna configuration, keeps offsets whose best sum is 0 out of the
+peak lists, and raises both VERSION values. The specification and the interface specification,
+sections Revision B1, give the function.
+
+.. list-table:: Register changes
+   :header-rows: 1
+
+   * - register
+     - revision B
+     - revision B1
+   * - lane VERSION (0x000)
+     - 0x0101
+     - 0x0102
+   * - lane CONFIG (0x001)
+     - bits 1:0 ``part_shift``, bits 15:2 read 0
+     - bits 1:0 ``part_shift``, bit 2 ``mute``, bits 15:3 read 0
+   * - node 0 VERSION (0x000)
+     - 0x0100
+     - 0x0101
+
+Pins, outlines, port budgets, clocks, resets, modes, power straps and feed points are revision
+B's. The lane's abstract (LEF) is revision B's byte for byte, and the lane's timing views differ
+only inside. Sign-off's frozen check holds base layers, clock tree, pins, pin order and outline
+against revision B's final DEF at both levels.
+
+Only metal and via masks change. ``make b1-masks`` compares each level's GDS and the assembled
+chip with revision B's, layer by layer, and fails on any other layer:
+
+.. list-table:: Masks that revision B1 needs
+   :header-rows: 1
+
+   * - scope
+     - layers that differ
+     - lowest metal
+   * - lane
+     - V1, M2, V2, M3, V3, M4, V4, M5, V5, M6
+     - M2
+   * - top level, the lanes' contents aside
+     - V1, M2, V2, M3, V3, M4, V4, M5, V5, M6, V6, M7
+     - M2
+   * - assembled chip
+     - the same 12 layers
+     - M2
+
+M1, V0 and every base layer are unchanged, so the masks that B1 needs are V1 to M7.
+
+The change took 31 spares in each lane (two ``ring_clk`` flops, two ``clk`` flops and 27 gates)
+and 29 gates in the spine. What is left is the next change's budget, reported by
+``make check-spares-b1``: 511 spares in the lane (2.63% of its cells) and 1,052 in the spine
+(4.64%), with 38 and 78 ``clk`` flops. The lane's two ``ring_clk`` spare flops are used, so a
+later change on the lane's ring side, in its register block, needs a new base; the spine still
+has its 28 ``ring_clk`` spare flops. Each flop taken into function is on a scan chain of its own
+clock.
+
+``make handoff`` writes B1's views as the variant ``b1`` (build/handoff/b1), with the same 29
+files as the other variants.
+
 Open items
 ==========
 

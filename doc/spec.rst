@@ -1010,6 +1010,38 @@ where it is ready earliest, and keeps its x1 gates beside them, so that only two
 list cross the 160 um to the peak list. Each flop taken from the spares joins a scan chain of its
 own clock beside it. The figures are in the run record of revision B1's change.
 
+On revision B1, ``make check-spares-b1`` judges the spares that the change left: ties, clocks
+and do-not-touch on every one of them, and a share of at least 2% of each level's cells, must
+hold, and a spare tie may also hold an input of the change's own logic low. The count left and
+the largest distance of each kind are the next change's budget. The distance bounds of section
+Spare cells are revision B's, and the change has used them up where the nearest spares went:
+
+.. list-table:: Spares after revision B1 (run r20)
+   :header-rows: 1
+
+   * - figure
+     - lane
+     - top
+   * - taken
+     - 31: 2 ``ring_clk`` flops, 2 ``clk`` flops, 27 gates
+     - 29 gates
+   * - left, share of the level's cells
+     - 511, 2.63%
+     - 1,052, 4.64%
+   * - ``clk`` flops left, farthest cell
+     - 38, 23.1 um
+     - 78, 25.1 um
+   * - ``ring_clk`` flops left
+     - none
+     - 28, 39.0 um from the farthest ``ring_clk`` register
+   * - kinds now farther than the bound (26 um lane, 30 um top)
+     - AO32x1 60.1, INVx1 35.2, AND2x2 34.6, AO21x1 34.3, AND3x1 29.9, INVx2 29.3, AO22x1 29.2 um
+     - AND3x1 92.4, AO32x1 92.1, BUFx4 68.8, OR2x2 47.1, AOI21x1 46.6 um
+
+A later change on the lane's ring side therefore needs a new base. ``make b1-masks`` compares
+the GDS of each level and of the chip with revision B's: B1 differs in V1 to M6 in the lane and
+V1 to M7 at the top, lowest metal M2, and in no base layer.
+
 Versions
 --------
 
