@@ -2,17 +2,19 @@
 
 SIGNOFF_OUT := build/signoff
 LEVELS := pss_lane pss_top
+# the bench and mutant runs are independent simulations, and take more cores than the flow
+CI_JOBS ?= 12
 
 .PHONY: ci replica-check model-check docs-check bench mutants early-all xcheck
 
 replica-check:
 	python3 scripts/gen_replica.py --check
 
+# in the simulator, which runs the model's self-check at once where a compiled build takes minutes
 model-check:
 	mkdir -p build/model
-	verilator --binary --timing -j $(THREADS) --top-module model_check -Mdir build/model/obj \
-	  rtl/pss_replica_pkg.sv model/pss_model_pkg.sv model/tests/model_check.sv -o model_check >build/model/build.log
-	build/model/obj/model_check | tee build/model/run.log
+	printf '%s\n' rtl/pss_replica_pkg.sv model/pss_model_pkg.sv model/tests/model_check.sv > build/model/files.f
+	$(call SIMULATE,build/model/files.f,model_check) > build/model/run.log 2>&1; tail -n 3 build/model/run.log
 	grep -q "^0*[1-9][0-9]* passed, 0 failed" build/model/run.log
 
 docs-check:
@@ -21,12 +23,12 @@ docs-check:
 
 bench:
 	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml --only lock,design,bench,coverage --out $(SIGNOFF_OUT)/$$level.bench -j $(THREADS) || exit 1; \
+	  signoff run signoff/$$level.toml --only lock,design,bench,coverage --out $(SIGNOFF_OUT)/$$level.bench -j $(CI_JOBS) || exit 1; \
 	done
 
 mutants:
 	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml --only mutants --out $(SIGNOFF_OUT)/$$level.mutants -j $(THREADS) || exit 1; \
+	  signoff run signoff/$$level.toml --only mutants --out $(SIGNOFF_OUT)/$$level.mutants -j $(CI_JOBS) || exit 1; \
 	done
 
 early-all:
@@ -35,7 +37,7 @@ early-all:
 	signoff run signoff/pss_top.toml --early build/pss_top/1_synth.v --out $(SIGNOFF_OUT)/pss_top.early -j $(THREADS)
 
 ci: replica-check model-check docs-check bench mutants ci-flow equivalence early-all eco-bench eco-bench-frozen \
-  fast-sdc fast-lane-early revb-lane-early revb-lane-spares
+  fast-sdc fast-lane-early revb-lane-early revb-lane-spares b1-ci
 
 # revision B's lane through placement, with its spares checked on the placed database, where the
 # spare flops are not yet marked do-not-touch

@@ -1,7 +1,7 @@
 # Benches of revision B1. b1-bench runs every run of both B1 benches on B1's RTL, in the simulator and
 # in Verilator as sign-off runs them. b1-bench-revb runs the runs that B1 adds or changes on revision
 # B's RTL, where each must fail. b1-model-check runs the B1 model's self-check in the simulator. b1-ci
-# runs the model check and the added runs, these in Verilator alone, on both RTLs. Result lines go to
+# runs the model check and the added runs, these in Verilator alone, on both RTLs side by side. Result lines go to
 # build/b1/bench/*.txt.
 ifndef SIMULATE
 include tools/sim.mk
@@ -84,9 +84,10 @@ b1-model-check: b1-src
 
 b1-ci: b1-model-check
 	@began=$$(date +%s); \
-	$(call b1_level,pss_lane,$(B1_SRC)/designs/pss_lane.json,$(B1_BENCH)/ci_b1_pss_lane,$(call b1_new_runs,pss_lane),pass,verilator); \
-	$(call b1_level,pss_top,$(B1_SRC)/design.json,$(B1_BENCH)/ci_b1_pss_top,$(call b1_new_runs,pss_top),pass,verilator); \
-	$(call b1_level,pss_lane,$(ECO_SRC)/designs/pss_lane.json,$(B1_BENCH)/ci_revb_pss_lane,$(call b1_new_runs,pss_lane),fail,verilator); \
-	$(call b1_level,pss_top,$(ECO_SRC)/design.json,$(B1_BENCH)/ci_revb_pss_top,$(call b1_new_runs,pss_top),fail,verilator); \
+	( $(call b1_level,pss_lane,$(B1_SRC)/designs/pss_lane.json,$(B1_BENCH)/ci_b1_pss_lane,$(call b1_new_runs,pss_lane),pass,verilator) ) & \
+	( $(call b1_level,pss_top,$(B1_SRC)/design.json,$(B1_BENCH)/ci_b1_pss_top,$(call b1_new_runs,pss_top),pass,verilator) ) & \
+	( $(call b1_level,pss_lane,$(ECO_SRC)/designs/pss_lane.json,$(B1_BENCH)/ci_revb_pss_lane,$(call b1_new_runs,pss_lane),fail,verilator) ) & \
+	( $(call b1_level,pss_top,$(ECO_SRC)/design.json,$(B1_BENCH)/ci_revb_pss_top,$(call b1_new_runs,pss_top),fail,verilator) ) & \
+	wait; \
 	echo "b1-ci: bench builds and runs took $$(( $$(date +%s) - began )) s"
 	@$(call b1_report,$(addprefix $(B1_BENCH)/ci_,b1_pss_lane b1_pss_top revb_pss_lane revb_pss_top))

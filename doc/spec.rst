@@ -1063,9 +1063,18 @@ patches on top of them, and the expectations that B1 changes are these, and no o
   offsets 0 to 4 at metric 0, are empty entries.
 - Top testbench, ``ties``, second search: carrier 0, whose samples are all zero, drains 16 empty
   entries in place of offsets 0 to 15 at metric 0.
+- Top testbench, order check of every search: a carrier lists one valid entry for each offset
+  whose best sum is above 0, at most 16, where revision B lists one for each offset.
+- Top testbench, check of the expected peak: a carrier whose four lanes are all muted is not
+  checked for a peak, since it has none. The locked runs' random CONFIG writes now set ``mute``.
 
 The reference model takes ``mute`` as a lane input of each search and leaves out offsets whose
-best sum is 0. Revision B1's new runs test each boundary above: a ``mute`` write in mid-search,
-``mute`` on the first offset of a search, the search after a muted one, the last offset of a
-search at metric 0, one and four lanes of a carrier muted, CONFIG read-back, and both VERSION
-values. Each new or changed test passes on revision B1's RTL and fails on revision B's.
+best sum is 0. Revision B1's new runs test each boundary above. The lane testbench gains
+``mutewrite`` (a write in mid-search acts at the next search, in both directions), ``mutefirst``
+(offset 0 of a muted search is zero in every hypothesis), ``muteafter`` (the search after a muted
+one gives revision B's results, offset 0 included) and ``muteregs`` (CONFIG read-back, VERSION,
+``cfg_ready`` on a write of ``mute`` alone, and ``mute`` across each reset). The top testbench
+gains ``mute``: both VERSION values and CONFIG read-back on every lane, one lane and four lanes of
+a carrier muted, the search after, the last offset at metric 0, an offset of metric 1, which is
+listed, and all eight lanes muted. Every new run and every changed run that a changed
+expectation reaches passes on revision B1's RTL and fails on revision B's.
