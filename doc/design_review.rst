@@ -218,3 +218,62 @@ are RB.
      - Kinds are named by library cell, a multiplexer being AO22 with an inverter.
      - The kind list in the specification, section Spare cells, and ``make check-spares``, which
        fails on a kind without a spare.
+
+The plan for revision B1 (lane CONFIG bit 2 ``mute``, offsets whose best sum is 0 kept out of the
+peak lists and both VERSION values raised, as a metal-only change on revision B) was reviewed once
+by the same method before the RTL patch, in ordinary operation, at limits and mode changes, and
+against the budgets. Its findings are MO.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - MO1
+     - The locked top testbench writes random 16-bit values to lane CONFIG and keeps only bits 1:0
+       in its register model, so about half of its lanes would be muted without the testbench
+       expecting it, and the read-back would fail. Its first ``ties`` search expects carrier 0
+       ranks 11 to 15 as offsets of metric 0, which B1 no longer inserts.
+     - serious
+     - B1's bench patch keeps bits 2:0 in the register model and mutes the expected results of
+       those lanes, and changes the zero-metric expectations of both ``ties`` searches. Each
+       changed expectation is named in the specification, section Revision B1.
+     - ``make b1-bench`` (every run passes on B1) and ``make b1-bench-revb`` (every new and
+       changed run fails on revision B's RTL); the bench and mutants items of both B1 runs (r20).
+   * - MO2
+     - The change takes four spare flops a lane, two on ``ring_clk`` and two on ``clk``, with
+       scan enable tied low and on no chain: untested, and in shift mode capturing a ``ring_clk``
+       to ``clk`` path that revision B does not have.
+     - serious
+     - Each taken flop is stitched, in metal only, into a chain of its own clock beside it, with
+       its scan enable on the chain's ``scan_en`` net; chains stay at most 1,000 flops.
+     - ``make check-scan-shift`` on B1: the lane's 8 chains hold 4,623 flops, the 4 taken ones
+       among them, and every chain shifts; the frozen check keeps the clock tree (r20).
+   * - MO3
+     - The spare check cannot pass on B1: the taken spares are no longer tied, and the lane's
+       only two ``ring_clk`` spare flops are taken, which breaks that kind's distance bound.
+     - serious
+     - On B1 the check judges what is left (ties, clocks, do-not-touch, the 2% share), reports
+       each kind's count and distance as the next change's budget and names the kinds and bounds
+       used up. The documents say that a later ring-side change in the lane needs a new base.
+     - ``make check-spares-b1``, and ``make bad-check-spares-b1``, where a cut clock, a floating
+       input, a cleared do-not-touch and a 2.7% share each fail it (r20).
+   * - MO4
+     - The sign-off allows twelve runs a testbench and 40 s for all of them together, and the
+       late change left the top testbench at eleven.
+     - serious
+     - The top's new cases go into one new run, ``mute``; the lane testbench takes four new runs
+       and has eleven. The simulator's total is recorded against 40 s.
+     - The design and bench items of both B1 runs; ``make b1-bench``: lane 1.45 s for 11 runs,
+       top 12.66 s for 12 runs in Verilator (r20).
+   * - MO5
+     - The plan let CI grow to 35 minutes, against the specification's aim of 20 and 24 today.
+     - moderate
+     - CI adds only B1's new runs in the compiled simulator, on both RTLs side by side, and its
+       model; the bench and mutant runs take more jobs and the model's self-check runs in the
+       event simulator.
+     - The CI time recorded in the README.

@@ -212,3 +212,13 @@ cell area without taps, in um². A run's record is the .rst file named in the fi
      - as r18
      - as r18
      - as r18
+   * - `r20 <r20_b1_change.rst>`_
+     - d95a160
+     - both, revision B1, metal-only change on r18's revision B, whole sign-off and own checks
+     - SIGNOFF PASS at pss_lane_b1 and pss_top_b1; own checks, B1 spare check and mask list pass
+     - +30.5 / +28.0
+     - 0
+     - +3.9 / +7.1
+     - incremental route of the changed nets only
+     - 0 router markers, DRC pass
+     - unchanged (only spares taken)

@@ -13,6 +13,20 @@ pss_lane,setup_slack_ns,0.035146
 pss_lane,synth_cells,17290
 pss_lane,timed_endpoints,19758
 pss_lane,wire_length_um,105546
+pss_lane_b1,bench_cycles_per_offset,6
+pss_lane_b1,cell_area_um2,3282.31
+pss_lane_b1,core_area_um2,7371.65
+pss_lane_b1,die_area_um2,10535
+pss_lane_b1,excepted_endpoints,54
+pss_lane_b1,exceptions,7
+pss_lane_b1,hold_slack_ns,0.003887
+pss_lane_b1,max_delays_ns,10.8888
+pss_lane_b1,period_ns,0.8888
+pss_lane_b1,power_mw,50.5239
+pss_lane_b1,setup_slack_ns,0.030458
+pss_lane_b1,synth_cells,17465
+pss_lane_b1,timed_endpoints,19774
+pss_lane_b1,wire_length_um,106443
 pss_lane_eco,bench_cycles_per_offset,6
 pss_lane_eco,cell_area_um2,3266.49
 pss_lane_eco,core_area_um2,7371.65
@@ -69,6 +83,20 @@ pss_top,setup_slack_ns,0.030637
 pss_top,synth_cells,15433
 pss_top,timed_endpoints,22100
 pss_top,wire_length_um,362394
+pss_top_b1,bench_cycles_per_offset,6
+pss_top_b1,cell_area_um2,3628.67
+pss_top_b1,core_area_um2,108180
+pss_top_b1,die_area_um2,108641
+pss_top_b1,excepted_endpoints,352
+pss_top_b1,exceptions,20
+pss_top_b1,hold_slack_ns,0.007094
+pss_top_b1,max_delays_ns,0.8888
+pss_top_b1,period_ns,0.8888
+pss_top_b1,power_mw,203.728
+pss_top_b1,setup_slack_ns,0.027981
+pss_top_b1,synth_cells,15494
+pss_top_b1,timed_endpoints,22100
+pss_top_b1,wire_length_um,370930
 pss_top_eco,bench_cycles_per_offset,6
 pss_top_eco,cell_area_um2,3639.37
 pss_top_eco,core_area_um2,108180

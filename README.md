@@ -19,6 +19,23 @@ both levels (`pss_lane_fast`, `pss_top_fast`) and for revision B at both levels
 Release 1.0 (runs r10 and r11), release 1.1 (runs r13 and r14) and release 1.2 (runs r18 and
 r19) are described at the end.
 
+**Revision B1, run r20: signed off at both levels, release 1.3 not yet recorded.** A metal-only
+change on revision B for two-antenna operation (`REVISION=b1`, signoff/pss_lane_b1.toml and
+pss_top_b1.toml): lane CONFIG bit 2 `mute`, offsets of best sum 0 kept out of the peak lists,
+lane VERSION 0x0102 and node 0 VERSION 0x0101 (the specification and the interface
+specification, sections Revision B1). `make b1-top` makes it on revision B's routed lane and top
+from the spares alone: 31 a lane (two `ring_clk` and two `clk` flops, 27 gates) and 29 in the
+spine, no cell added, moved, resized or removed, every taken flop on a scan chain of its clock.
+Both levels give SIGNOFF PASS (`pss_lane_b1`, `pss_top_b1`, r20) with base layers, clock tree,
+pins, pin order and outline frozen against revision B and equivalence against B1's synthesized
+RTL; flat timing is met in all eight placements and every own check passes. Only V1 to M7 change
+(`make b1-masks`, lowest metal M2). The lane's two `ring_clk` spare flops are now used, so a
+later ring-side change in the lane needs a new base. Release 1.3 still needs a clean
+`make signoff` from a fresh clone and `signoff run --release` on all ten configurations, which
+were not run.
+
+![Revision B1's lane, routed signal metals M2 to M6 with the 31 spares that the change took framed in red (run r20, `make b1-pictures`)](runs/pictures/r20_pss_lane_b1_routed.png)
+
 **Revision B, runs r15 to r17:** the next all-layer base of the 1.125 GHz design, built for a
 metal-only change after tape-out (`REVISION=b`, signoff/pss_lane_revb.toml and
 pss_top_revb.toml). It is the released function laid out from scratch on the released outlines
@@ -87,6 +104,18 @@ applied to a copy of the sources.
 | power and IR drop | lane 0.5%, top 2.5% | lane 50.5 mW in its own run, 25.1 mW with banks at 2 mW, drop 0.344%; top 203.7 mW with 25 mW a lane, drop 1.61% | r16 | met |
 | metal-only change | base layers, clock tree, pins, outline kept | trial on copies of both levels: 0 changes, routing clean (not released) | r17 | shown |
 | DRC, LVS, routing | no marker | both levels: DRC and LVS pass, 0 router markers | r16 | met |
+| **Revision B1 (metal-only on revision B)** | | | | |
+| main clock, setup at SS | slack >= 0 at 0.8888 ns | lane +30.5 ps, top +28.0 ps (sign-off; revision B +30.5, +28.7); flat +25.7 ps; thinnest path through a new cell: lane +40.1 ps (the mute into the delay line's newest tap), top +130.7 ps (the zero-metric test), in the layout tool | r20 (d95a160) | met |
+| hold at FF | slack >= 0 | lane +3.9 ps, top +7.1 ps (revision B +3.8, +6.6, on input ports); flat +7.6 ps, +7.9 ps across a lane boundary (u_lane1); through new cells at least +14.3 ps (a scan hop into a taken flop) | r20 | met |
+| shift mode, 10 ns | slack >= 0 | flat setup +156.4 ps, hold +7.6 ps | r20 (`make own-checks-b1`) | met |
+| metal-only change | nothing added, moved, resized or removed; base layers, clock tree, pins, pin order, outline kept | frozen check at both levels: 0 cells added, removed, resized or moved, 0 changes in base layers, clock tree, pins, pin order and outline; nets rerouted 80 (lane) and 100 (top) | r20 | met |
+| masks | metal and via layers only | lane V1 to M6, top V1 to M7, chip V1 to M7; lowest metal M2; no base layer | r20 (`make b1-masks`) | met |
+| spares | taken from revision B's; ties, clocks, do-not-touch and 2% share of what is left | lane 31 taken, 511 left (2.63%), `ring_clk` flops used up; top 29 taken, 1,052 left (4.64%) | r20 (`make check-spares-b1`) | met; the lane's ring-side budget is gone |
+| scan | chains of at most 1,000 flops; taken flops on a chain of their clock | lane 4,623 flops in 8 chains (82 to 649), the 4 taken among them; every chain shifts | r20 (`make check-scan-shift`) | met |
+| cells | lane ceiling 44,000, spine 30,000 | lane 17,465 synthesized, 19,420 routed; spine 15,494 synthesized, 22,680 routed (as revision B) | r20 | within the ceilings |
+| benches | at most 12 runs and under 40 s a testbench | lane 11 runs in 1.4 s, top 12 runs in 12.8 s (Verilator); every new and changed run fails on revision B's RTL; mutants lane 29 of 30, top 28 of 30 | r20 (`make b1-bench b1-bench-revb`) | met |
+| power and IR drop | lane 0.5%, top 2.5% | lane 50.5 mW in its own run, drop 0.344%; top 203.7 mW with 25 mW a lane, drop 1.61% (as revision B) | r20 | met |
+| DRC, LVS, routing | no marker | both levels: DRC and LVS pass, 0 router markers | r20 | met |
 
 Figures that depend on the banks' single typical Liberty view are estimates, as the sign-off
 command notes. The run table and the record of each run are in [runs/](runs/runs.rst), with
@@ -97,6 +126,23 @@ items that the chip inherits, are in [doc/integration.rst](doc/integration.rst).
 ### Open and listed
 
 - Nothing is on the pending list (signoff/pending is empty).
+- Revision B1: release 1.3 is not recorded. The clean `make signoff` from a fresh clone (now with
+  B1, aimed at about 5 hours: r18's 241 minutes and B1's two whole runs with its own checks
+  beside them) and `signoff run --release` on all ten configurations were not run; CI with B1's
+  steps (`make b1-ci`, the faster bench and model steps) has not run at a landing yet.
+- Revision B1: the lane's two `ring_clk` spare flops are used, so a later change on the lane's
+  ring side needs a new base. The nearest spares of several kinds went to the change: the lane's
+  farthest cell from an AO32 is now 60.1 um (bound 26) and the spine's from an AND3 92.4 um
+  (bound 30); `make check-spares-b1` reports every kind's budget (r20).
+- Revision B1: three spare ties also hold low the unused inputs of taken AO21, AO22 and AO32
+  gates, and one holds the lane's VERSION bit 0 read term low; the B1 spare check lists them.
+- Revision B1: on revision B's RTL, most of B1's changed top runs and the new `mute` run fail
+  first at the VERSION read, before any mute or zero-metric check is reached. The mute and
+  zero-metric logic is held by the sign-off's mutants on B1's RTL (lane 29 of 30, top 28 of 30,
+  no survivor in B1's logic) and by the lane's new runs, which fail on the mute itself.
+- Revision B1: of ten mutants written by hand in B1's logic, two survive: `mute_hold_q` or
+  `mute_pend_q` loading in every cycle. Each changes the pending value only while a transfer is
+  in flight, where the specification leaves the order free.
 - Revision B: the sign-off's hold is thinner than release 1.0's (lane +3.8 ps, top +6.6 ps, both
   on input ports with a minimum input delay of 0), since the repair no longer pads ends that
   meet its margin; flat timing across the lane boundary is as before (r16).
@@ -116,7 +162,8 @@ items that the chip inherits, are in [doc/integration.rst](doc/integration.rst).
 - The layout tool's timer, with `scan_en` held by case analysis, reads some paths of the lane
   180 ps slower than the sign-off and the open timer do (r12): the flat check runs in the open
   timer, and the class report of r12 on the flow's constraints.
-- Surviving mutants, each analysed in the records of runs r07 and r10: top 2, 21, 96 and 106, lane 92
+- Surviving mutants, each analysed in the records of runs r07 and r10 (B1's runs number the same
+  ones top 3, 21, 96 and 106 and lane 31 and 92, r20): top 2, 21, 96 and 106, lane 92
   (frozen) and 30 (ECO lane; the fast lane, on the same RTL, leaves the same survivor, and the
   fast top the top's four, r13). None changes a port under the inputs that the specification allows,
   or none is reachable from the top.
@@ -153,6 +200,10 @@ a link to a cache folder; every stage reruns when the content of its inputs chan
     make revb-lane revb-top              # revision B (REVISION=b) to GDS, both levels
     make own-checks-revb                 # the own checks and the spare check on revision B
     make revb-trial                      # a trial metal-only change on copies of revision B
+    make b1-top                          # revision B1 (REVISION=b1): the change on revision B's layouts
+    make b1-report b1-pictures b1-masks  # B1's paths through new cells, pictures, changed layers
+    make b1-bench b1-bench-revb          # B1's benches, and its new runs against revision B's RTL
+    make own-checks-b1                   # the own checks and the spare check on B1
     make hold-classes                    # hold buffers of a routed level by class (BUILD=...)
     signoff run signoff/pss_lane.toml    # whole sign-off of a level (pss_top after pss_lane)
 
@@ -162,12 +213,16 @@ benches on the patched RTL and against the frozen one, signs off `pss_lane_eco` 
 `pss_top_eco` whole with flat timing of the ECO in all eight placements, and builds the hand-off
 views. It then builds the 1.25 GHz grade from scratch, signs off `pss_lane_fast` and
 `pss_top_fast` whole and runs the grade's own checks, does the same for revision B
-(`pss_lane_revb`, `pss_top_revb`, its own checks and the spare check), and writes the hand-off
-views of all four variants. It writes build/signoff/summary.txt and fails unless every level gives SIGNOFF PASS and
+(`pss_lane_revb`, `pss_top_revb`, its own checks and the spare check), makes revision B1 on
+revision B's layouts with its reports, pictures, mask list and benches, signs off `pss_lane_b1`
+and `pss_top_b1` whole beside B1's own checks, and writes the hand-off views of all five
+variants. It writes build/signoff/summary.txt and fails unless every level gives SIGNOFF PASS and
 every own check passes. A clean run of the whole target without revision B took 186 minutes on 15 cores (r13,
 commit bdc2116, `SIGNOFF_JOBS=10 THREADS=4`): 121 for release 1.0's part and 65 for the grade.
 The six whole sign-off runs, one at a time, are 180 of those minutes. With revision B a clean
-run took 241 minutes (r18, commit 44fa2d8).
+run took 241 minutes (r18, commit 44fa2d8). With revision B1 it is expected at about 285 minutes
+(B1's layout runs beside revision B's top sign-off, and its two whole runs take 12 and 35
+minutes); that figure is an estimate until release 1.3's clean run measures it.
 
 The test command, which CI runs, is
 
@@ -179,9 +234,12 @@ placement with its floorplan and scan check, proves that netlist equal to the RT
 sign-off of each level, and runs the ECO's benches on the patched RTL and against the frozen
 one. It also checks that the grade's generated constraints are current and takes the fast lane
 through placement with its early sign-off, and revision B's lane through placement with its
-early sign-off and the spare check on its placed database. CI (.ci/run, with an empty HOME, in a
-fresh clone) passed at commit d40433a (release 1.2), revision B's steps included, in 1,456 s
-(24 minutes).
+early sign-off and the spare check on its placed database, and revision B1's new bench runs in
+the compiled simulator on B1's RTL and against revision B's, with B1's model. CI (.ci/run, with
+an empty HOME, in a fresh clone) passed at commit d40433a (release 1.2), revision B's steps
+included, in 1,456 s (24 minutes). B1 adds about a minute of its own; the bench and mutant runs
+now take 12 jobs and the model's self-check runs in the event simulator, which is meant to bring
+the total under that figure; it is not measured yet.
 
 ## Release 1.0
 
