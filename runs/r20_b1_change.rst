@@ -175,6 +175,12 @@ run, the gate-level workload, and the spare check in its B1 mode. ``make b1-benc
 lane's 11 runs in 1.4 s and the top's 12 in 12.8 s in Verilator, and ``make b1-bench-revb``
 fails each new and changed run on revision B's RTL.
 
+Both of B1's own checks were seen to fail on a bad input once. ``make bad-check-spares-b1``: a
+copy of the B1 lane with a remaining spare's clock cut, another's input cut and do-not-touch
+cleared on a third fails with each named, and the good lane fails a 2.7% share. ``make
+bad-b1-masks``: release 1.0 against revision B fails at the lane and the top level on their base
+layers (GATE, GCut, Active, LIG, LISD, SDT, LVT; lowest metal M1).
+
 Not run here: the clean ``make signoff`` from a fresh clone and ``signoff run --release`` on the
 ten configurations, which release 1.3 needs, and CI with B1's steps at a landing. The layout
 tool's path figures are on its own extraction and the flow's constraints.
