@@ -181,8 +181,11 @@ cleared on a third fails with each named, and the good lane fails a 2.7% share. 
 bad-b1-masks``: release 1.0 against revision B fails at the lane and the top level on their base
 layers (GATE, GCut, Active, LIG, LISD, SDT, LVT; lowest metal M1).
 
+CI (.ci/run with an empty HOME in a fresh clone of ea89a94) passed with B1's steps in 1,390 s,
+against 1,456 s at release 1.2 without them; ``make b1-ci`` took 71 s of it.
+
 Not run here: the clean ``make signoff`` from a fresh clone and ``signoff run --release`` on the
-ten configurations, which release 1.3 needs, and CI with B1's steps at a landing. The layout
+ten configurations, which release 1.3 needs. The layout
 tool's path figures are on its own extraction and the flow's constraints.
 
 Excerpts are in runs/excerpts/r20_*: both sign-off runs, the change's reports and paths, the
