@@ -2,8 +2,10 @@
 
 SIGNOFF_OUT := build/signoff
 LEVELS := pss_lane pss_top
-# the bench and mutant runs are independent simulations, and take more cores than the flow
-CI_JOBS ?= 12
+# the bench and mutant runs are independent simulations, and take more cores than the flow; the
+# two levels run side by side
+CI_JOBS ?= 8
+comma := ,
 
 .PHONY: ci replica-check model-check docs-check bench mutants early-all xcheck
 
@@ -21,15 +23,23 @@ docs-check:
 	for file in doc/*.rst runs/*.rst model/README.rst tools/README.rst checks/README.rst; do \
 	  python3 -m docutils --halt=warning $$file /dev/null || exit 1; done
 
+# both levels side by side, each with its log, which is shown when both have ended
+define ci_levels
+mkdir -p $(SIGNOFF_OUT); pids=""; \
+for level in $(LEVELS); do \
+  signoff run signoff/$$level.toml --only $(1) --out $(SIGNOFF_OUT)/$$level.$(2) -j $(CI_JOBS) \
+    > $(SIGNOFF_OUT)/$$level.$(2).log 2>&1 & pids="$$pids $$!"; \
+done; \
+failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
+for level in $(LEVELS); do cat $(SIGNOFF_OUT)/$$level.$(2).log; done; \
+exit $$failed
+endef
+
 bench:
-	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml --only lock,design,bench,coverage --out $(SIGNOFF_OUT)/$$level.bench -j $(CI_JOBS) || exit 1; \
-	done
+	$(call ci_levels,lock$(comma)design$(comma)bench$(comma)coverage,bench)
 
 mutants:
-	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml --only mutants --out $(SIGNOFF_OUT)/$$level.mutants -j $(CI_JOBS) || exit 1; \
-	done
+	$(call ci_levels,mutants,mutants)
 
 early-all:
 	$(MAKE) early LEVEL=pss_lane

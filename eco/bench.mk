@@ -1,5 +1,5 @@
 # Benches of the late change. eco-bench runs every run of both patched benches on the patched RTL,
-# in the simulator and in Verilator as sign-off runs them. eco-bench-frozen runs the runs that the
+# in the simulator and in Verilator as sign-off runs them, the two levels side by side. eco-bench-frozen runs the runs that the
 # patches add on the frozen RTL, where each must fail. Result lines go to build/eco/bench/*.txt.
 ifndef SIMULATE
 include tools/sim.mk
@@ -57,14 +57,16 @@ endef
 .PHONY: eco-bench eco-bench-frozen
 
 eco-bench: eco-src
-	@$(call eco_level,pss_lane,$(ECO_SRC)/designs/pss_lane.json,$(ECO_BENCH)/patched_pss_lane,$(call eco_runs,pss_lane),pass)
-	@$(call eco_level,pss_top,$(ECO_SRC)/design.json,$(ECO_BENCH)/patched_pss_top,$(call eco_runs,pss_top),pass)
+	@( $(call eco_level,pss_lane,$(ECO_SRC)/designs/pss_lane.json,$(ECO_BENCH)/patched_pss_lane,$(call eco_runs,pss_lane),pass) ) & \
+	( $(call eco_level,pss_top,$(ECO_SRC)/design.json,$(ECO_BENCH)/patched_pss_top,$(call eco_runs,pss_top),pass) ) & \
+	wait
 	@cat $(ECO_BENCH)/patched_pss_lane.txt $(ECO_BENCH)/patched_pss_top.txt
 	@! grep -q '^FAIL' $(ECO_BENCH)/patched_pss_lane.txt $(ECO_BENCH)/patched_pss_top.txt
 
 # a new run that passes on the frozen lane does not test the change
 eco-bench-frozen: eco-src
-	@$(call eco_level,pss_lane,designs/pss_lane.json,$(ECO_BENCH)/frozen_pss_lane,$(call eco_new_runs,pss_lane),fail)
-	@$(call eco_level,pss_top,design.json,$(ECO_BENCH)/frozen_pss_top,$(call eco_new_runs,pss_top),fail)
+	@( $(call eco_level,pss_lane,designs/pss_lane.json,$(ECO_BENCH)/frozen_pss_lane,$(call eco_new_runs,pss_lane),fail) ) & \
+	( $(call eco_level,pss_top,design.json,$(ECO_BENCH)/frozen_pss_top,$(call eco_new_runs,pss_top),fail) ) & \
+	wait
 	@cat $(ECO_BENCH)/frozen_pss_lane.txt $(ECO_BENCH)/frozen_pss_top.txt
 	@! grep -q '^FAIL' $(ECO_BENCH)/frozen_pss_lane.txt $(ECO_BENCH)/frozen_pss_top.txt
