@@ -181,8 +181,10 @@ cleared on a third fails with each named, and the good lane fails a 2.7% share. 
 bad-b1-masks``: release 1.0 against revision B fails at the lane and the top level on their base
 layers (GATE, GCut, Active, LIG, LISD, SDT, LVT; lowest metal M1).
 
-CI (.ci/run with an empty HOME in a fresh clone of ea89a94) passed with B1's steps in 1,390 s,
-against 1,456 s at release 1.2 without them; ``make b1-ci`` took 71 s of it.
+CI (.ci/run with an empty HOME in a fresh clone) passed with B1's steps in 1,390 s at ea89a94,
+against 1,456 s at release 1.2 without them, and in 1,088 s at ca9c395, once both levels' bench
+and mutant runs went side by side and the late change's benches built both levels at once;
+``make b1-ci`` took 45 s of it.
 
 Not run here: the clean ``make signoff`` from a fresh clone and ``signoff run --release`` on the
 ten configurations, which release 1.3 needs. The layout

@@ -129,8 +129,6 @@ items that the chip inherits, are in [doc/integration.rst](doc/integration.rst).
 - Revision B1: release 1.3 is not recorded. The clean `make signoff` from a fresh clone (now with
   B1, aimed at about 5 hours: r18's 241 minutes and B1's two whole runs with its own checks
   beside them) and `signoff run --release` on all ten configurations were not run.
-- CI takes 23 minutes (1,390 s at ea89a94), above the specification's aim of 20; the top's
-  mutation check is the largest step (413 s).
 - Revision B1: the lane's two `ring_clk` spare flops are used, so a later change on the lane's
   ring side needs a new base. The nearest spares of several kinds went to the change: the lane's
   farthest cell from an AO32 is now 60.1 um (bound 26) and the spine's from an AND3 92.4 um
@@ -237,11 +235,12 @@ one. It also checks that the grade's generated constraints are current and takes
 through placement with its early sign-off, and revision B's lane through placement with its
 early sign-off and the spare check on its placed database, and revision B1's new bench runs in
 the compiled simulator on B1's RTL and against revision B's, with B1's model. CI (.ci/run, with
-an empty HOME, in a fresh clone) passed at commit ea89a94, B1's steps included, in 1,390 s
-(23 minutes), against 1,456 s at release 1.2's commit d40433a without them. B1's steps take 71 s
-(its four bench builds side by side); the bench and mutant runs now take 12 jobs (the top's
-mutants 413 s, from 627) and the model's self-check runs in the event simulator. CI is still
-above the specification's aim of 20 minutes.
+an empty HOME, in a fresh clone) passed at commit ca9c395, B1's steps included, in 1,088 s
+(18 minutes), against 1,456 s at release 1.2's commit d40433a without them. B1's steps take 45 s
+(its four bench builds side by side). The two levels' bench and mutant runs go side by side with
+8 jobs each (the top's mutants 462 s, from 627 s alone with 4), the late change's benches build
+both levels side by side, and the model's self-check runs in the event simulator; no check was
+dropped. At ea89a94, before the levels ran side by side, CI took 1,390 s.
 
 ## Release 1.0
 
