@@ -193,7 +193,7 @@ a link to a cache folder; every stage reruns when the content of its inputs chan
     make LEVEL=pss_top top-layout        # top: synthesis to GDS on the lane's views
     make own-checks                      # the project's own checks (checks/README.rst)
     make eco-top                         # the late change: ECO lane on the frozen lane, assembly
-    make handoff                         # views of both levels, frozen, ECO and fast (doc/integration.rst)
+    make handoff                         # views of both levels, every variant (doc/integration.rst)
     make fast-lane fast-top              # the 1.25 GHz grade (GRADE=fast) to GDS, both levels
     make own-checks-fast                 # the own checks on the 1.25 GHz grade
     make revb-lane revb-top              # revision B (REVISION=b) to GDS, both levels
