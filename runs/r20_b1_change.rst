@@ -186,8 +186,12 @@ against 1,456 s at release 1.2 without them, and in 1,088 s at ca9c395, once bot
 and mutant runs went side by side and the late change's benches built both levels at once;
 ``make b1-ci`` took 45 s of it.
 
+As a trial of the release bars on this working build, not the release runs themselves,
+``signoff run --release`` gave SIGNOFF PASS at ``pss_lane_b1`` (30 passed) and ``pss_top_b1`` (31
+passed), nothing open and every record check 16 of 16.
+
 Not run here: the clean ``make signoff`` from a fresh clone and ``signoff run --release`` on the
-ten configurations, which release 1.3 needs. The layout
+ten configurations of that build, which release 1.3 needs. The layout
 tool's path figures are on its own extraction and the flow's constraints.
 
 Excerpts are in runs/excerpts/r20_*: both sign-off runs, the change's reports and paths, the

@@ -128,7 +128,9 @@ items that the chip inherits, are in [doc/integration.rst](doc/integration.rst).
 - Nothing is on the pending list (signoff/pending is empty).
 - Revision B1: release 1.3 is not recorded. The clean `make signoff` from a fresh clone (now with
   B1, aimed at about 5 hours: r18's 241 minutes and B1's two whole runs with its own checks
-  beside them) and `signoff run --release` on all ten configurations were not run.
+  beside them) and `signoff run --release` on all ten configurations of that build were not run.
+  On the working build, `signoff run --release` already passes at `pss_lane_b1` and `pss_top_b1`
+  (r20).
 - Revision B1: the lane's two `ring_clk` spare flops are used, so a later change on the lane's
   ring side needs a new base. The nearest spares of several kinds went to the change: the lane's
   farthest cell from an AO32 is now 60.1 um (bound 26) and the spine's from an AND3 92.4 um
