@@ -291,10 +291,12 @@ routed-picture: finish
 include checks.mk
 
 # sign-off of the whole design from its sources: both levels to GDS, the sign-off command whole on
-# each, then the own checks; the summary is build/signoff/summary.txt
+# each, then the own checks; the summary is build/signoff/summary.txt. SIGNOFF_RELEASE=1 applies
+# the release bars in every whole run (an open item fails), so one clean run is also the release runs
 SIGNOFF_JOBS ?= 8
+SIGNOFF_RELEASE ?= 0
 
 .PHONY: signoff
 
 signoff:
-	scripts/make_signoff.sh $(SIGNOFF_JOBS) $(THREADS)
+	scripts/make_signoff.sh $(SIGNOFF_JOBS) $(THREADS) $(SIGNOFF_RELEASE)

@@ -7,12 +7,17 @@
 # earlier one failed, as far as its inputs exist; the summary lists each step's result, and the
 # exit status is 0 only when every level gives SIGNOFF PASS and every own check passes.
 #
-# usage: scripts/make_signoff.sh JOBS THREADS
+# usage: scripts/make_signoff.sh JOBS THREADS [RELEASE]
+# RELEASE 1 runs every whole sign-off run with the release bars (--release), where an open item
+# fails; the runs are then the release runs of the build.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
 jobs=${1:-8}
 threads=${2:-4}
+release=${3:-0}
+bars=()
+[ "$release" = 1 ] && bars=(--release)
 out=build/signoff
 summary=$out/summary.txt
 mkdir -p $out/logs
@@ -50,12 +55,12 @@ whole() {
   local config=$1 name
   name=$(basename "$config" .toml)
   echo "[$(stamp)] signoff $name: running, log in $out/logs/$name.log"
-  signoff run "$config" --out $out/$name -j "$jobs" --record > $out/logs/$name.log 2>&1
+  signoff run "$config" --out $out/$name -j "$jobs" --record "${bars[@]}" > $out/logs/$name.log 2>&1
   verdict "$name" "$config" $out/logs/$name.log
 }
 
 echo "[$(stamp)] make signoff: $(git rev-parse --short HEAD 2>/dev/null || echo 'no commit')," \
-  "sign-off on $jobs cores, layout on $threads threads"
+  "sign-off on $jobs cores, layout on $threads threads, release bars $([ "$release" = 1 ] && echo on || echo off)"
 
 # the lane to GDS with its views
 step "pss_lane layout" $out/logs/pss_lane_layout.log \
