@@ -292,7 +292,8 @@ include checks.mk
 
 # sign-off of the whole design from its sources: both levels to GDS, the sign-off command whole on
 # each, then the own checks; the summary is build/signoff/summary.txt. SIGNOFF_RELEASE=1 applies
-# the release bars in every whole run (an open item fails), so one clean run is also the release runs
+# the release bars in every whole run (an open item fails, and each run compares its figures with
+# runs/signoff.csv instead of writing it), so one clean run is also the release runs
 SIGNOFF_JOBS ?= 8
 SIGNOFF_RELEASE ?= 0
 

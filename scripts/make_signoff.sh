@@ -9,14 +9,15 @@
 #
 # usage: scripts/make_signoff.sh JOBS THREADS [RELEASE]
 # RELEASE 1 runs every whole sign-off run with the release bars (--release), where an open item
-# fails; the runs are then the release runs of the build.
+# fails; the runs are then the release runs of the build. A release run compares its figures with
+# runs/signoff.csv and may not write it, so it runs without --record.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
 jobs=${1:-8}
 threads=${2:-4}
 release=${3:-0}
-bars=()
+bars=(--record)
 [ "$release" = 1 ] && bars=(--release)
 out=build/signoff
 summary=$out/summary.txt
@@ -55,7 +56,7 @@ whole() {
   local config=$1 name
   name=$(basename "$config" .toml)
   echo "[$(stamp)] signoff $name: running, log in $out/logs/$name.log"
-  signoff run "$config" --out $out/$name -j "$jobs" --record "${bars[@]}" > $out/logs/$name.log 2>&1
+  signoff run "$config" --out $out/$name -j "$jobs" "${bars[@]}" > $out/logs/$name.log 2>&1
   verdict "$name" "$config" $out/logs/$name.log
 }
 
