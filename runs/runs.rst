@@ -222,3 +222,14 @@ cell area without taps, in um². A run's record is the .rst file named in the fi
      - incremental route of the changed nets only
      - 0 router markers, DRC pass
      - unchanged (only spares taken)
+   * - `r21 <r21_release.rst>`_
+     - ce9ab5b
+     - all five designs, make signoff SIGNOFF_RELEASE=1 from a clean clone (259 minutes)
+     - release runs: SIGNOFF PASS at all ten configurations, every record check 16 of 16; every own
+       check passes; hand-off files equal r13's, r18's and r20's
+     - as r10, r12, r16 and r20
+     - 0
+     - as r10, r12, r16 and r20
+     - as r10, r12, r16 and r20
+     - 0 router markers, DRC pass
+     - as r10, r12, r16 and r20

@@ -11,15 +11,16 @@ registers in [doc/interface.rst](doc/interface.rst), the plan's review in
 
 ![The routed top: lanes 0-3 above the spine, 4-7 mirrored below (run r07; r10 rebuilt it byte for byte)](runs/pictures/r07_pss_top_routed.png)
 
-**Status: signed off, all four designs.** `make signoff` from a clean clone (run r18, commit
-44fa2d8, 241 minutes) gives SIGNOFF PASS for the lane (`pss_lane`) and the top (`pss_top`), for
-the late change (ECO) at both levels (`pss_lane_eco`, `pss_top_eco`), for the 1.25 GHz grade at
-both levels (`pss_lane_fast`, `pss_top_fast`) and for revision B at both levels
-(`pss_lane_revb`, `pss_top_revb`); every own check passes, and the pending list is empty.
-Release 1.0 (runs r10 and r11), release 1.1 (runs r13 and r14) and release 1.2 (runs r18 and
-r19) are described at the end.
+**Status: signed off, all five designs; release 1.3.** `make signoff SIGNOFF_RELEASE=1` from a
+clean clone (run r21, commit ce9ab5b, 259 minutes) gives SIGNOFF PASS under the release bars
+for the lane (`pss_lane`) and the top (`pss_top`), for the late change (ECO) at both levels
+(`pss_lane_eco`, `pss_top_eco`), for the 1.25 GHz grade at both levels (`pss_lane_fast`,
+`pss_top_fast`), for revision B at both levels (`pss_lane_revb`, `pss_top_revb`) and for
+revision B1 at both levels (`pss_lane_b1`, `pss_top_b1`); every own check passes, and the
+pending list is empty. Release 1.0 (runs r10 and r11), release 1.1 (runs r13 and r14), release
+1.2 (runs r18 and r19) and release 1.3 (run r21) are described at the end.
 
-**Revision B1, run r20: signed off at both levels, release 1.3 not yet recorded.** A metal-only
+**Revision B1, runs r20 and r21: signed off at both levels, release 1.3.** A metal-only
 change on revision B for two-antenna operation (`REVISION=b1`, signoff/pss_lane_b1.toml and
 pss_top_b1.toml): lane CONFIG bit 2 `mute`, offsets of best sum 0 kept out of the peak lists,
 lane VERSION 0x0102 and node 0 VERSION 0x0101 (the specification and the interface
@@ -30,9 +31,9 @@ Both levels give SIGNOFF PASS (`pss_lane_b1`, `pss_top_b1`, r20) with base layer
 pins, pin order and outline frozen against revision B and equivalence against B1's synthesized
 RTL; flat timing is met in all eight placements and every own check passes. Only V1 to M7 change
 (`make b1-masks`, lowest metal M2). The lane's two `ring_clk` spare flops are now used, so a
-later ring-side change in the lane needs a new base. Release 1.3 still needs a clean
-`make signoff` from a fresh clone and `signoff run --release` on all ten configurations, which
-were not run.
+later ring-side change in the lane needs a new base. The clean `make signoff` of release 1.3
+(r21) made B1 again from the sources on its own revision B and passed both levels under the
+release bars with every recorded figure equal.
 
 ![Revision B1's lane, routed signal metals M2 to M6 with the 31 spares that the change took framed in red (run r20, `make b1-pictures`)](runs/pictures/r20_pss_lane_b1_routed.png)
 
@@ -105,7 +106,7 @@ applied to a copy of the sources.
 | metal-only change | base layers, clock tree, pins, outline kept | trial on copies of both levels: 0 changes, routing clean (not released) | r17 | shown |
 | DRC, LVS, routing | no marker | both levels: DRC and LVS pass, 0 router markers | r16 | met |
 | **Revision B1 (metal-only on revision B)** | | | | |
-| main clock, setup at SS | slack >= 0 at 0.8888 ns | lane +30.5 ps, top +28.0 ps (sign-off; revision B +30.5, +28.7); flat +25.7 ps; thinnest path through a new cell: lane +40.1 ps (the mute into the delay line's newest tap), top +130.7 ps (the zero-metric test), in the layout tool | r20 (d95a160) | met |
+| main clock, setup at SS | slack >= 0 at 0.8888 ns | lane +30.5 ps, top +28.0 ps (sign-off; revision B +30.5, +28.7); flat +25.7 ps; thinnest path through a new cell: lane +40.1 ps (the mute into the delay line's newest tap), top +130.7 ps (the zero-metric test), in the layout tool | r20 (d95a160); equal in r21 (ce9ab5b) | met |
 | hold at FF | slack >= 0 | lane +3.9 ps, top +7.1 ps (revision B +3.8, +6.6, on input ports); flat +7.6 ps, +7.9 ps across a lane boundary (u_lane1); through new cells at least +14.3 ps (a scan hop into a taken flop) | r20 | met |
 | shift mode, 10 ns | slack >= 0 | flat setup +156.4 ps, hold +7.6 ps | r20 (`make own-checks-b1`) | met |
 | metal-only change | nothing added, moved, resized or removed; base layers, clock tree, pins, pin order, outline kept | frozen check at both levels: 0 cells added, removed, resized or moved, 0 changes in base layers, clock tree, pins, pin order and outline; nets rerouted 80 (lane) and 100 (top) | r20 | met |
@@ -126,11 +127,6 @@ items that the chip inherits, are in [doc/integration.rst](doc/integration.rst).
 ### Open and listed
 
 - Nothing is on the pending list (signoff/pending is empty).
-- Revision B1: release 1.3 is not recorded. The clean `make signoff` from a fresh clone (now with
-  B1, aimed at about 5 hours: r18's 241 minutes and B1's two whole runs with its own checks
-  beside them) and `signoff run --release` on all ten configurations of that build were not run.
-  On the working build, `signoff run --release` already passes at `pss_lane_b1` and `pss_top_b1`
-  (r20).
 - Revision B1: the lane's two `ring_clk` spare flops are used, so a later change on the lane's
   ring side needs a new base. The nearest spares of several kinds went to the change: the lane's
   farthest cell from an AO32 is now 60.1 um (bound 26) and the spine's from an AND3 92.4 um
@@ -190,6 +186,7 @@ runs each step, and their versions, are in [tools/README.rst](tools/README.rst).
 a link to a cache folder; every stage reruns when the content of its inputs changes.
 
     make signoff                         # everything below, from the sources, with a summary
+    make signoff SIGNOFF_RELEASE=1       # the same with the release bars in every whole run
     make ci-flow                         # lane: synthesis to global placement, floorplan check
     make finish views gds                # lane: clock tree, routing, fill, views, GDS
     make LEVEL=pss_top top-layout        # top: synthesis to GDS on the lane's views
@@ -218,12 +215,16 @@ views. It then builds the 1.25 GHz grade from scratch, signs off `pss_lane_fast`
 revision B's layouts with its reports, pictures, mask list and benches, signs off `pss_lane_b1`
 and `pss_top_b1` whole beside B1's own checks, and writes the hand-off views of all five
 variants. It writes build/signoff/summary.txt and fails unless every level gives SIGNOFF PASS and
-every own check passes. A clean run of the whole target without revision B took 186 minutes on 15 cores (r13,
+every own check passes. Its whole runs write their figures to runs/signoff.csv (`--record`);
+with `SIGNOFF_RELEASE=1` they run under the release bars instead (`--release`: an open item
+fails, and each run's figures are compared with runs/signoff.csv rather than written), so that
+one clean run is also the release runs of all ten configurations. A clean run of the whole target without revision B took 186 minutes on 15 cores (r13,
 commit bdc2116, `SIGNOFF_JOBS=10 THREADS=4`): 121 for release 1.0's part and 65 for the grade.
 The six whole sign-off runs, one at a time, are 180 of those minutes. With revision B a clean
-run took 241 minutes (r18, commit 44fa2d8). With revision B1 it is expected at about 285 minutes
-(B1's layout runs beside revision B's top sign-off, and its two whole runs take 12 and 35
-minutes); that figure is an estimate until release 1.3's clean run measures it.
+run took 241 minutes (r18, commit 44fa2d8). With revision B1, under the release bars, a clean run
+took 259 minutes (r21, commit ce9ab5b, `SIGNOFF_JOBS=10 THREADS=4 SIGNOFF_RELEASE=1`), within
+the specification's aim of about 5 hours: B1's layout and benches run beside revision B's top
+sign-off, and its two whole runs took 7 and 40 minutes.
 
 The test command, which CI runs, is
 
@@ -242,7 +243,9 @@ an empty HOME, in a fresh clone) passed at commit ca9c395, B1's steps included, 
 (its four bench builds side by side). The two levels' bench and mutant runs go side by side with
 8 jobs each (the top's mutants 462 s, from 627 s alone with 4), the late change's benches build
 both levels side by side, and the model's self-check runs in the event simulator; no check was
-dropped. At ea89a94, before the levels ran side by side, CI took 1,390 s.
+dropped. At ea89a94, before the levels ran side by side, CI took 1,390 s. At ce9ab5b (release
+1.3's sources) CI passed again, in 1,578 s at the lowest priority beside release 1.3's clean run,
+which is not CI's own time.
 
 ## Release 1.0
 
@@ -308,3 +311,31 @@ unchanged and keep signing off.
 - Open: nothing on the pending list. The items listed under "Open and listed" above go with the
   release, revision B's among them (thinner sign-off hold on input ports, the spine's clock skew
   and the top's global-route overflow over the adjusted capacity).
+
+## Release 1.3
+
+Release 1.3 is the commit that records run r21. It adds revision B1, a metal-only change on
+revision B for two-antenna operation: lane CONFIG bit 2 `mute`, offsets of best sum 0 kept out
+of the peak lists, new VERSION values (the specification and the interface specification,
+sections Revision B1). Its function is a patch on revision B's sources (b1/), and its layout a
+scripted stage that takes only spares on revision B's routed databases of both levels
+(flow/b1_eco.tcl; the build, reports and sign-off in r20). Its configurations are
+signoff/pss_lane_b1.toml and pss_top_b1.toml (`REVISION=b1`). Release 1.0's design, the
+1.25 GHz grade and revision B are unchanged and keep signing off.
+
+- Clean build and release runs (r21): `make signoff SIGNOFF_RELEASE=1` in a fresh clone of
+  commit ce9ab5b with an empty build folder gives SIGNOFF PASS under the release bars at all ten
+  configurations (pss_lane, pss_lane_eco, pss_lane_fast, pss_lane_revb, pss_lane_b1, pss_top,
+  pss_top_eco, pss_top_fast, pss_top_revb, pss_top_b1), nothing open and every record check 16
+  of 16; every own check of the five designs passes (B1's spare check and mask list included),
+  and it took 259 minutes. The hand-off files of all five variants came out
+  equal to their recorded builds (release 1.0's and the grade's r13's, revision B's r18's, B1's
+  r20's), GDS included.
+- `make handoff` adds B1's views (variant `b1`), and doc/integration.rst its register changes,
+  the masks that change (V1 to M7, lowest metal M2) and that pins, outline and budgets are
+  revision B's.
+- Open: nothing on the pending list. The items listed under "Open and listed" above go with the
+  release, B1's among them (the lane's ring-side spare budget is used up, spare distances beyond
+  their bounds after the change, ties that hold unused inputs of taken gates, and the two
+  hand-made mutants that survive).
+
