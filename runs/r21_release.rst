@@ -85,7 +85,8 @@ so every whole run ended in SIGNOFF ERROR. Commit ce9ab5b runs release runs with
 
 CI (.ci/run with an empty HOME, in a fresh clone of ce9ab5b) passed in 1,578 s. It ran at the
 lowest priority beside this clean run, so that time is not CI's own; the 1,088 s measured alone
-at ca9c395 stands, and the commits since change only ``make signoff``, records and documents.
+at ca9c395 stands, and the commits since change only ``make signoff``, records and documents. At
+the release commit 17a0688, run alone after this build, CI passed in 1,026 s.
 
 Excerpts: runs/excerpts/r21_summary.txt (the summary, own-check lines cut), r21_handoff.txt (the
 hand-off manifests compared) and r21_NAME_release.txt for each configuration (check table,

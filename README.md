@@ -243,9 +243,8 @@ an empty HOME, in a fresh clone) passed at commit ca9c395, B1's steps included, 
 (its four bench builds side by side). The two levels' bench and mutant runs go side by side with
 8 jobs each (the top's mutants 462 s, from 627 s alone with 4), the late change's benches build
 both levels side by side, and the model's self-check runs in the event simulator; no check was
-dropped. At ea89a94, before the levels ran side by side, CI took 1,390 s. At ce9ab5b (release
-1.3's sources) CI passed again, in 1,578 s at the lowest priority beside release 1.3's clean run,
-which is not CI's own time.
+dropped. At ea89a94, before the levels ran side by side, CI took 1,390 s. At release 1.3's commit
+17a0688 CI passed in a fresh clone with an empty HOME in 1,026 s (17 minutes).
 
 ## Release 1.0
 
