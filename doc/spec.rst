@@ -1078,3 +1078,270 @@ gains ``mute``: both VERSION values and CONFIG read-back on every lane, one lane
 a carrier muted, the search after, the last offset at metric 0, an offset of metric 1, which is
 listed, and all eight lanes muted. Every new run and every changed run that a changed
 expectation reaches passes on revision B1's RTL and fails on revision B's.
+
+
+Revision C
+==========
+
+Revision C (``REVISION=c``) is the next all-layer revision of the 1.125 GHz design, made after
+revision B1's metal-only change. Its function is revision B1's, cycle for cycle, with the same
+ports, registers, results and VERSION values (lane 0x0102, node 0 0x0101), so that software cannot
+tell it from B1 by a register. Its RTL is B1's function written as RTL, with the power recovered at
+its causes and a muted lane stopped, as a patch on B1's sources (c/), which make applies to a copy
+(build/c/src). It is laid out from scratch on revision B's outlines, pins, pin order and port
+budgets, so that the chip's floorplan takes it unchanged, with a fresh spare budget (signoff/
+pss_lane_revc.toml and pss_top_revc.toml).
+
+Power baseline
+--------------
+
+Run r22 takes B1's power apart on the locked workload at TT, from the sign-off's power runs of
+``pss_lane_b1`` and ``pss_top_b1`` (release 1.3's run r21): the command's figures by group, and
+from its instance table and the activity that it used, each unit, each clock-gate branch with its
+enable duty, the clock tree above the gates and the registers clocked in every cycle
+(``scripts/power_breakdown.py``; the tables are in the run record).
+
+.. list-table:: Standard-cell power of revision B1 on the locked workload at TT (run r22)
+   :header-rows: 1
+
+   * - figure
+     - lane
+     - spine (top)
+   * - standard cells, ``power_mw - macro_power_mw``
+     - 9.137 mW
+     - 3.728 mW
+   * - clock group, sequential, combinational
+     - 1.548, 4.507, 3.082 mW
+     - 1.374, 1.611, 0.743 mW
+   * - clock tree above the gates
+     - 0.570 mW (51 cells, 8 of them the banks' clock buffers at 0.147 mW)
+     - 1.204 mW (131 cells)
+   * - registers clocked in every cycle
+     - 222 on ``clk``, 0.353 mW
+     - 756 on ``clk``, 1.223 mW
+   * - largest clock-gate branches (gate, buffers, registers)
+     - combine 2.231 mW (1,957 registers, duty 0.398); correlator 1.730 mW (648, 0.832); magnitude
+       0.397 mW (440, 0.395); the 24 write-holding gates together 0.35 mW (480, 0.183); read register
+       0.180 mW (480, 0.167)
+     - the collectors' gates, 0.02 mW each (duty 0.061)
+
+The largest causes are these:
+
+- Every datapath clock gate of the lane also opens while the lane is in reset (``| ~rst_n`` in
+  its enable), though none of its registers has a reset but the result register, whose value is
+  unspecified while ``res_vld`` is low. The locked workload holds the lane in reset for 5.4% of
+  its cycles, so the gates' duties carry 0.054 each: the delay line's 0.183 is 0.129 of accepted
+  samples and 0.054 of reset, the read register's 0.167 is 0.113 of reads and 0.054 of reset.
+- The combine's 1,957 registers are behind one gate opened while any of its eight stages holds a
+  beat. In pass A the rotation is by 1, yet its 702 product registers load every beat.
+- The correlator's replica signs take three registered bits a tap (select, I sign, Q sign) where
+  two carry the information: the select is the exclusive or of the two signs.
+- The magnitude keeps the larger and the smaller of each bin (216 registers) for one sum.
+- In the lane's control, the banks' address registers (56) and the slot indices (24) are clocked in
+  every cycle and load in few; the sample register (12) loads the pins in every cycle.
+- The eight banks' clock buffers run in every cycle, while a bank is accessed in 3 of the 6 cycles
+  of a slot at most and in 24% of the workload's cycles.
+- In the spine, the candidate port's three 64-bit stages (208 registers with their flags) are
+  clocked in every cycle and load only while a list drains (0.0005 changes per clock edge), the
+  fan-out's two sample stages (192 data registers) and the ingress data register (96) load the
+  port's data in every cycle, valid or not.
+
+Plan of the changes
+-------------------
+
+Each change is estimated from r22: the clock power of the registers and branch buffers that it
+stops (about 1.6 uW for a register clocked in every cycle with its data held, as the control's
+show, and 2.9 uW with the combine's data), scaled by the clock edges that it removes, less what it
+adds. The mute's clock stop and the banks' own power do not count, since the locked workload never
+mutes (CONFIG 2) and ``power_mw - macro_power_mw`` leaves the banks out.
+
+.. list-table:: Revision C's power changes and their estimates on the locked workload at TT
+   :header-rows: 1
+
+   * - item
+     - change
+     - estimated saving
+   * - C1
+     - The lane's datapath clock gates (delay line, correlator, write holding, read register,
+       combine, magnitude) open only for work, not in reset, and the result register loses its
+       synchronous reset. Their registers hold no state that a reset must clear.
+     - 0.49 mW: 4,197 registers at 1.6 uW and their branch buffers, for the 0.054 of reset
+   * - C2
+     - One clock gate a stage in the combine and the magnitude, opened by that stage's valid bit
+       of an unmuted beat.
+     - 0.02 mW on the workload; it is the mute's stop in these units
+   * - C3
+     - Pass A bypasses the rotation. The root selection loads pass A beats into a register of
+       their own (160), which a second register delays to the rounded stage, and pass B beats into
+       the rotation's operand register, so the 702 product registers load only for pass B and the
+       multipliers hold their inputs in pass A. The rounded stage takes pass A's value unchanged,
+       since (256 P + 128) >>> 8 = P.
+     - 0.34 mW: 542 fewer register loads a pass A beat (0.24) and the multipliers' logic held
+       (about 0.10)
+   * - C4
+     - The magnitude's second stage registers the 16-bit magnitude (128) in place of the larger
+       and smaller of each bin (216).
+     - 0.07 mW
+   * - C5
+     - The banks' address registers load behind a gate opened by a request, the slot indices by
+       an accepted sample or reset, the correlator's stage tag with the correlator; the
+       write-holding fields loaded in the same cycle share a gate (6 in place of 24).
+     - 0.15 mW
+   * - C6
+     - Each bank's clock goes through its own clock gate, opened in the cycles that the bank
+       is accessed (its ``ce``).
+     - 0.10 mW in the standard cells (the banks' clock buffers); the banks' own saving is
+       reported apart and is an estimate
+   * - C7
+     - One gate above the datapath's gates (not the result's), opened while an unmuted slot is
+       within its 24 cycles: the tree above the leaves stops when the lane is idle or muted.
+     - 0.05 mW on the workload
+   * - C8
+     - The correlator registers the two replica signs of each tap; each term is chosen by a
+       four-way selection on the two signs (I+Q, Q-I and their complements, whose carries the
+       count of complemented terms still adds), where the select of a two-way one was a third
+       register.
+     - 0.16 mW (64 registers at the correlator's duty)
+   * - adds
+     - about 34 clock gates at a register's clock cost, the slots' ``mute`` bits and counter,
+       320 registers of C3 for pass A (counted in C3), four more ``ring_clk`` spare flops
+     - -0.05 mW
+   * - lane
+     - 
+     - 1.33 mW net: 9.14 to about 7.81 mW (15%), against the locked 8.20 mW and the aim of 7.3 mW
+   * - S1
+     - The spine's candidate port stages load behind gates opened by their own load.
+     - 0.30 mW
+   * - S2
+     - The fan-out's first sample stage loads behind gates opened by a valid sample.
+     - 0.12 mW
+   * - spine
+     - 
+     - 0.42 mW net of the gates: 3.73 to about 3.3 mW (11%), against the locked 3.73 mW and the
+       aim of 5% below
+
+The plan shows the locked lane saving (0.94 mW) with about 0.39 mW to spare, or 0.15 mW where the
+estimates run high, but not the aim of 20% (1.8 mW). The rest would have to come from the clock
+tree's construction, which no RTL change sets, or from the correlator's and the combine's pipeline
+registers, which the timing needs: the combine's product stage and the correlator's adder stage
+are the lane's two slowest, about 27 and 32 ps from the period at SS in B1. C8 adds a selection in
+front of that adder stage, so it is timed after synthesis and placement and kept only if the stage
+keeps its slack. The top's limit follows: eight lanes at 7.9 + 16 mW and the spine at 3.3 mW give
+about 194.5 mW against 197.4 mW.
+
+Ports and resets
+----------------
+
+The sample register of the lane, the ingress data register and the fan-out's last stage of the
+spine stay on the free clock, so the port registers keep revision B's clock depths and the port
+budgets hold as they are. The result register stays behind one gate, as in revision B.
+
+The registers that a reset must clear stay on the free clock or behind a gate whose enable keeps
+the reset term: the sample count and fill, the slot indices and their ``mute`` bits, the banks'
+``ce`` and ``we``, every stage's valid bit, ``res_vld`` and ``res_sop``, and the spine's candidate
+flags. The datapath registers are not cleared, and neither was revision B's delay line, which its
+shift enable held during reset. Stale taps reach only offsets below 0, whose words are written
+again before they are read, and ``res_data`` is unspecified while ``res_vld`` is low, so the
+collectors take it only with ``res_vld``. The lane's datapath gates are no longer in a reset's
+path, so its latch cycle leaves the count of ``clk`` edges in section Resets.
+
+Lane mute: stopped slot by slot
+-------------------------------
+
+A muted lane stops what it does not need, slot by slot. Each accepted sample's slot takes the
+``mute`` that revision B1 applies to that sample: the pending copy when the sample carries
+``smp_first``, which makes it active, and the active copy otherwise. The slot carries the bit
+beside its index: the control keeps it with the slot's index and fill (the current and the
+previous slot, as the late phases of a slot find the next one's registers), and it travels with
+the read, capture and beat stages and with each combine and magnitude stage's valid bit. Bank
+access, the result's zeroing and each stage's clock gate are decided from the slot that the stage
+holds, never from the active ``mute``.
+
+For a muted slot:
+
+- the delay line does not shift and the correlator does not run (its stages' gates stay closed);
+- no bank is written or read, and the bank clock gates stay closed;
+- the read register, combine and magnitude stages stay closed for its beats;
+- its six beats leave at revision B's times (cycles 19 to 24) with ``res_vld`` and ``res_sop`` as
+  in revision B and every magnitude 0. The result register loads 0 at the first muted beat and
+  then holds, so its gate stays closed through a muted search;
+- the sample count, overrun, ``cfg_ready`` and the ring are unchanged.
+
+A muted slot's window is not shifted, so the delay line keeps the samples before the muted search.
+They reach only segments of offsets below 0 of the next unmuted search, whose bank words are written
+again by that search's own samples before they are read, exactly as stale words are after any
+search. Revision B1 shifted zeros in; the results cannot tell the two apart.
+
+The outcome at each boundary:
+
+- An unmuted search straight followed by a muted one (the locked run ``mutefirst``): the
+  unmuted search's last slots keep their reads of pass B (cycle 9), their writes of banks 5 to 7
+  (cycle 10) and their beats (cycles 19 to 24 of the last three slots), which fall in the muted
+  search's first slots, and give revision B's results. The muted search's offsets, offset 0
+  included, give magnitude 0.
+- A muted search straight followed by an unmuted one (``muteafter``): the muted search's last
+  slots access no bank and their beats, in the unmuted search's first slots, are 0; its last pass
+  B read is not made. The unmuted search gives revision B's results for the same samples, offset
+  0 included.
+- A ``clk`` reset alone in a muted search clears the pipeline, the active and the pending
+  ``mute`` and the slots' bits, as in revision B1; the beats of slots in flight are lost, as in
+  revision B. The samples after the reset count from 0 with the active ``mute`` 0, so they are
+  correlated and give results, until a sample flagged ``smp_first`` is accepted and takes the
+  pending ``mute``, which the rerun handshake has brought over again.
+- A ``ring_clk`` reset alone in a muted search clears the ring side's CONFIG to 0; the active
+  ``mute`` keeps stopping the search until the next accepted ``smp_first``, which takes the
+  pending value, 0 once the handshake that follows the ring reset has run.
+- A CONFIG write in mid-search acts at the next search, as in revision B1.
+- A sample dropped by overrun is not accepted, so its ``smp_first`` changes neither the active
+  copy nor any slot. With gaps between samples a late phase of a slot finds its bit in the
+  current or the previous slot's register, as its index. Searches of one or two samples, and
+  ``smp_first`` on consecutive samples while the pending copy changes, follow the same rule: each
+  slot keeps the value taken when it was accepted.
+
+The gate above the datapath's gates opens while an unmuted slot accepted in the last 24 cycles may
+still have work below it (a counter loaded at each unmuted slot's acceptance) or while a sample
+register holds a sample that may be unmuted. Both are registers, so the gate's enable meets its
+earlier clock. The result register is not below it.
+
+Bank clock gates
+----------------
+
+Each bank's clock comes from its own clock gate (``pss_clock_gate``, test enable ``scan_en``),
+enabled by the bank's registered ``ce``, so the bank sees a clock edge exactly at its accesses.
+``ce`` and ``we`` stay on the free clock. The read register captures a read at the first edge after
+it (the end of cycle 7 for pass A and of cycle 10 for pass B), and no other bank edge falls in
+between. Banks 1 to 3 and 5 to 7 take that edge as a write, as in revision B, and banks 0 and 4 get
+none, so their read data stays on their pins. The testbench's bank model runs on the gated clock
+too and would then hold read data over idle cycles, so a capture that slipped by a cycle would not
+turn to X. The control's assertions (a capture in exactly the cycle after each read, and a read
+before each capture) and the lane's bound bank check hold that timing. The gate delays the bank's
+clock, so the read path and the hold repair at the bank's inputs are timed again at sign-off.
+The bank model's Liberty view charges every clock edge at the clock pin whatever ``ce_in`` is, so
+the banks' own saving is reported apart from the standard cells and is an estimate.
+
+Every new clock gate takes ``scan_en`` as its test enable, the one above the datapath's gates
+included. A bank gate drives only its macro, which is on no chain, so a test pattern cannot observe
+that gate or its enable, and those faults are left untested.
+
+Spares
+------
+
+C's spares are laid out as revision B's (section Spare cells), with the mix corrected by what B1
+used (r20's spare report):
+
+- each cluster carries two AO32x1 and two AND3x1, where B1 took the nearest of each;
+- the lane has three pairs of ``ring_clk`` spare flops, where B1 needed both of one;
+- the spine's clusters carry a BUFx8 beside the BUFx4, where B1's zero-metric relays needed seven
+  tries to find buffers strong enough.
+
+The spare check passes on C as it does on B, and the spares' clock load counts in the power plan.
+Spare flops stay on the free clock, so a metal fix that adds a register to a gated group needs an
+AO22 loop to hold its value in the cycles that the group's gate closes.
+
+Muted lane's power
+------------------
+
+A muted lane's standard-cell power must be at most a third of an active lane's. It is measured by
+the project's own power run on C's final netlist and parasitics with the activity of the workload
+run with ``mute`` set (the same samples and period), beside B1's on the same activity, and the chip
+in two-antenna operation (two lanes of each carrier muted) beside all eight active.
