@@ -120,7 +120,7 @@ export FLOW_PLACED_STAGE ?= 3_4_spares
 STAGE_TCL := flow/common.tcl $(SDC_FILES)
 SYNTH_NETLIST := $(BUILD)/1_synth.v
 
--include $(wildcard flow/*.mk eco/*.mk b1/*.mk)
+-include $(wildcard flow/*.mk eco/*.mk b1/*.mk c/*.mk)
 
 PLACED := $(BUILD)/$(FLOW_PLACED_STAGE)
 
