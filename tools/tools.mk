@@ -4,6 +4,7 @@ SYNTHESIZE := gatesyn $(SYNTH_SCRIPT)
 LAYOUT := laypnr -threads $(THREADS) -no_init -no_splash -exit
 CHECK_LOGS := tools/check_logs.sh
 PICTURE := env QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_init -no_splash -exit
+READ_ACTIVITY := tools/read_activity.tcl
 
 EQCHECK_DIR := $(BUILD)/eqcheck
 
