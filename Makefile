@@ -3,7 +3,9 @@ LEVEL ?= pss_lane
 # GRADE=fast builds the 1.25 GHz grade (0.800 ns) in build/LEVEL_fast, from constraints/fast and
 # the patched sources; REVISION=b builds revision B of the 1.125 GHz design in build/LEVEL_revb,
 # from the patched sources with spare cells over both levels; REVISION=b1 builds revision B1 by a
-# metal-only change on revision B's layouts (b1/b1.mk); with neither, release 1.0
+# metal-only change on revision B's layouts (b1/b1.mk); REVISION=c builds revision C in
+# build/LEVEL_revc from scratch, from revision C's sources (c/c.mk) with spares as revision B's;
+# with neither, release 1.0
 GRADE ?=
 REVISION ?=
 ifeq ($(GRADE):$(REVISION),fast:)
@@ -15,11 +17,14 @@ SDC_DIR := constraints
 else ifeq ($(GRADE):$(REVISION),:b1)
 BUILD ?= build/$(LEVEL)_b1
 SDC_DIR := constraints
+else ifeq ($(GRADE):$(REVISION),:c)
+BUILD ?= build/$(LEVEL)_revc
+SDC_DIR := constraints
 else ifeq ($(GRADE):$(REVISION),:)
 BUILD ?= build/$(LEVEL)
 SDC_DIR := constraints
 else
-$(error GRADE is fast or empty and REVISION is b, b1 or empty, not both set: $(GRADE) $(REVISION))
+$(error GRADE is fast or empty and REVISION is b, b1, c or empty, not both set: $(GRADE) $(REVISION))
 endif
 LOGS := $(BUILD)/logs
 REPORTS := $(BUILD)/reports
@@ -63,9 +68,12 @@ export FLOW_SDC := $(SDC_DIR)/$(LEVEL)_flow.sdc
 SDC_FILES := $(wildcard $(SDC_DIR)/$(LEVEL)_*.sdc)
 
 # synthesis
-# (the 1.25 GHz grade and revision B read the patched copy that `make eco-src` writes, and
-# revision B1 the copy that `make b1-src` writes)
-RTL_ROOT := $(if $(filter b1,$(REVISION)),build/b1/src/,$(if $(filter fast,$(GRADE))$(filter b,$(REVISION)),build/eco/src/))
+# (the 1.25 GHz grade and revision B read the patched copy that `make eco-src` writes, revision
+# B1 the copy that `make b1-src` writes and revision C the one that `make c-src` writes)
+RTL_ROOT := $(if $(filter fast,$(GRADE))$(filter b,$(REVISION)),build/eco/src/)
+ifneq ($(filter b1 c,$(REVISION)),)
+RTL_ROOT := build/$(REVISION)/src/
+endif
 RTL := $(if $(wildcard $(RTL_ROOT)designs/$(LEVEL).json), \
   $(filter $(RTL_ROOT)rtl/%,$(shell jq -r '.files[]' $(RTL_ROOT)designs/$(LEVEL).json)), \
   $(sort $(wildcard $(RTL_ROOT)rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard $(RTL_ROOT)rtl/*.sv))))
@@ -78,8 +86,8 @@ ifeq ($(LEVEL),pss_lane)
 # floorplan: 320 rows, the height of four banks, and a width for 54 % utilization
 export FLOW_CORE_ROWS := 320
 export FLOW_UTILIZATION := 54
-# the 1.25 GHz grade and revision B keep the released outline whatever their netlist's area: the
-# core's width is pinned, and the starting utilization is reported, not aimed at
+# the 1.25 GHz grade and revisions B and C keep the released outline whatever their netlist's area:
+# the core's width is pinned, and the starting utilization is reported, not aimed at
 ifneq ($(GRADE)$(REVISION),)
 export FLOW_CORE_WIDTH := 120.96
 endif
@@ -223,6 +231,14 @@ export FLOW_CTS_BUFFERS := 4 8 12f
 export FLOW_BANK_CLOCK_LEAD := 80
 export FLOW_BANK_CLOCK_BUFFER := BUFx8_ASAP7_75t_L
 export FLOW_BANK_CLOCK_DELAY := 90
+# Revision C: each bank's own clock gate takes the buffer's place, sized up to drive the macro's
+# pin. It is slower than the buffer, so the tap is taken that much earlier for the same lead.
+# Leaves of BUFx8 at most: with C's many gates they drew 0.05 mW less at the same skew.
+export FLOW_BANK_CLOCK_GATE := ICGx4_ASAP7_75t_R
+ifeq ($(REVISION),c)
+export FLOW_BANK_CLOCK_DELAY := 150
+export FLOW_CTS_BUFFERS := 4 8
+endif
 export FLOW_SETUP_MARGIN := 10
 export FLOW_HOLD_MARGIN := 10
 

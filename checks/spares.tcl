@@ -84,6 +84,13 @@ proc clock_root {iterm} {
   return $root
 }
 
+# count of each kind in each cluster
+proc tally {cluster kind} {
+  set held [expr {[dict exists $::cluster_kinds $cluster] ? [dict get $::cluster_kinds $cluster] : {}}]
+  dict incr held $kind
+  dict set ::cluster_kinds $cluster $held
+}
+
 # the largest distance from any of the points (x y name, flat) to its nearest spare (x y name), and
 # the point and spare that set it. The spares are sorted by x, and the search runs outwards from
 # each point's x until no nearer spare can remain; a point stops as soon as it is known to lie
@@ -133,8 +140,8 @@ proc farthest {points spares} {
 }
 
 # settings
-foreach setting {FLOW_SPARE_KINDS FLOW_SPARE_FLOP FLOW_SPARE_TIE FLOW_SPARE_BOUND FLOW_SPARE_RING_BOUND
-                 FLOW_SPARE_SHARE} {
+foreach setting {FLOW_SPARE_KINDS FLOW_SPARE_FLOP FLOW_SPARE_FLOPS FLOW_SPARE_TIE FLOW_SPARE_BOUND
+                 FLOW_SPARE_RING_BOUND FLOW_SPARE_SHARE} {
   if {![info exists ::env($setting)] || [string trim $::env($setting)] eq ""} {
     give_up "$setting is not set"
   }
@@ -153,9 +160,16 @@ foreach setting {FLOW_SPARE_BOUND FLOW_SPARE_RING_BOUND FLOW_SPARE_SHARE} {
     give_up "$setting is $::env($setting), not a number"
   }
 }
+foreach setting {FLOW_SPARE_FLOPS FLOW_SPARE_RING_PAIRS} {
+  if {[info exists ::env($setting)] && ![string is digit -strict $::env($setting)]} {
+    give_up "$setting is $::env($setting), not a count"
+  }
+}
 set bound $::env(FLOW_SPARE_BOUND)
 set ring_bound $::env(FLOW_SPARE_RING_BOUND)
 set share_least $::env(FLOW_SPARE_SHARE)
+set clk_flops $::env(FLOW_SPARE_FLOPS)
+set ring_pairs [expr {[info exists ::env(FLOW_SPARE_RING_PAIRS)] ? $::env(FLOW_SPARE_RING_PAIRS) : 1}]
 set clocks {clk ring_clk}
 
 # A change that took spares lists them in SPARES_CHANGE (role, instance, master and function,
@@ -213,6 +227,7 @@ set spare_count 0
 set spare_area 0
 set by_master {}
 set clusters {}
+set cluster_kinds {}
 set spare_gates {}
 set spare_flops {}
 set registers {}
@@ -252,6 +267,7 @@ foreach inst [$block getInsts] {
     incr spare_count
     set spare_area [expr {$spare_area + [$master getWidth] * [$master getHeight]}]
     dict incr by_master $master_name
+    set cluster ""
     if {[regexp {^spare_(.+)_(tie|gate\d+|flop\d+)$} $inst_name -> cluster]} {
       dict set clusters $cluster 1
     }
@@ -259,8 +275,10 @@ foreach inst [$block getInsts] {
     if {[dict get $sequential $master_name]} {
       set root [clock_root [$inst findITerm CLK]]
       dict lappend spare_flops $root [list $x $y $inst_name]
+      tally $cluster "flops on $root"
     } else {
       dict lappend spare_gates $master_name [list $x $y $inst_name]
+      tally $cluster $master_name
     }
     continue
   }
@@ -372,6 +390,36 @@ dict for {root members} $spare_flops {
     foreach flop $members {
       lappend clock_problems "[lindex $flop 2] is clocked from $root"
     }
+  }
+}
+
+# the mix: each cluster holds the kinds with their counts, a tie and the clk flops, and a site
+# with ring_clk flops holds a pair; there are at least FLOW_SPARE_RING_PAIRS pairs
+set mix_problems {}
+set ring_total [expr {[dict exists $spare_flops ring_clk] ? [llength [dict get $spare_flops ring_clk]] : 0}]
+if {$change eq ""} {
+  set expected $kinds
+  dict set expected $tie_kind 1
+  dict set expected "flops on clk" $clk_flops
+  dict for {cluster held} $cluster_kinds {
+    set wanted $expected
+    if {[dict exists $held "flops on ring_clk"]} {
+      dict set wanted "flops on ring_clk" 2
+    }
+    set wrong {}
+    foreach kind [lsort -unique [concat [dict keys $wanted] [dict keys $held]]] {
+      set count [expr {[dict exists $held $kind] ? [dict get $held $kind] : 0}]
+      set want [expr {[dict exists $wanted $kind] ? [dict get $wanted $kind] : 0}]
+      if {$count != $want} {
+        lappend wrong "$kind $count of $want"
+      }
+    }
+    if {[llength $wrong]} {
+      lappend mix_problems "[expr {$cluster eq "" ? "no cluster" : "spare_$cluster"}]: [join $wrong {, }]"
+    }
+  }
+  if {$ring_total < 2 * $ring_pairs} {
+    lappend mix_problems "[counted $ring_total {ring_clk spare flop}], under $ring_pairs pairs"
   }
 }
 
@@ -496,6 +544,13 @@ foreach master [lsort -unique [concat [dict keys $by_master] [dict keys $taken_m
     puts $report [format "  %-26s %6d %6d  %s%s" $master $left $took $role [expr {$left ? "" : ", used up"}]]
   }
 }
+if {$change eq ""} {
+  puts $report "Mix: [dict size $cluster_kinds] clusters, [counted [llength $mix_problems] problem];\
+    ring_clk flops $ring_total (at least $ring_pairs pairs)"
+  foreach problem $mix_problems {
+    puts $report "  $problem"
+  }
+}
 puts $report ""
 puts $report "Spare flops by clock"
 if {$change ne ""} {
@@ -590,6 +645,9 @@ if {$change eq "" && [llength $over]} {
   set over [lsort -real -decreasing -index 0 $over]
   lappend failures "[counted [llength $over] kind] over the bound, [join [lmap entry [lrange $over 0 2] {lindex $entry 1}] {, }]"
 }
+if {[llength $mix_problems]} {
+  lappend failures "[counted [llength $mix_problems] {mix problem}], first [lindex $mix_problems 0]"
+}
 if {[llength $change_problems]} {
   lappend failures "[counted [llength $change_problems] {taken spare}] not as listed, first [lindex $change_problems 0]"
 }
@@ -644,7 +702,7 @@ if {$change ne ""} {
 if {[llength $failures]} {
   set line "FAIL $name: [join $failures {; }]; $summary"
 } elseif {$change eq ""} {
-  set line "PASS $name: $summary; ties, clocks and dont_touch clean"
+  set line "PASS $name: $summary; mix, ties, clocks and dont_touch clean"
 } else {
   set line "PASS $name: $summary; ties, clocks and dont_touch clean on the remaining spares"
 }

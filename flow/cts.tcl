@@ -11,15 +11,30 @@ set_wire_rc -clock -layer M5
 
 # The banks come off the clock net while the tree is built, so that the tree builder does not
 # balance them against the registers. They are hung on an earlier point of the tree afterwards.
+# Where a bank has its own clock gate, the gate comes off instead and is hung there beside it.
 set banks {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $::env(FLOW_BANK_MASTER)} {
     set pin [$inst findITerm clk]
-    if {[$pin getNet] ne $clock_net} {
-      error "[$inst getName] is not clocked by clk"
+    set net [$pin getNet]
+    if {$net eq $clock_net} {
+      $pin disconnect
+      lappend banks [list $inst $pin]
+      continue
     }
-    $pin disconnect
-    lappend banks $inst
+    set gate ""
+    if {$net ne "NULL"} {
+      foreach driver [$net getITerms] {
+        if {[$driver isOutputSignal] && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+          set gate [$driver getInst]
+        }
+      }
+    }
+    if {$gate eq "" || [[$gate findITerm CLK] getNet] ne $clock_net} {
+      error "[$inst getName] is not clocked by clk or by a clock gate on clk"
+    }
+    [$gate findITerm CLK] disconnect
+    lappend banks [list $inst [$gate findITerm CLK] $gate]
   }
 }
 
@@ -75,7 +90,8 @@ puts $report [format "register clock arrival at SS   %6.1f ps (mean of %d)" $reg
 puts $report [format "planned bank lead              %6.1f ps" $lead]
 set row_height [[[$db findMaster $::env(FLOW_TAP_CELL)] getSite] getHeight]
 set leaf [$db findMaster $::env(FLOW_BANK_CLOCK_BUFFER)]
-foreach bank $banks {
+foreach entry $banks {
+  lassign $entry bank sink gate
   set pin [[$bank findITerm clk] getBBox]
   if {[[$bank getBBox] xMin] == [[$block getCoreArea] xMin]} {
     set x [expr {[$pin xMax] + [dbu $::env(FLOW_MACRO_HALO)]}]
@@ -104,15 +120,24 @@ foreach bank $banks {
   }
   lassign $best distance source_time source_net source_inst
 
-  set name [lindex [split [$bank getName] .] 0]
-  set buffer [odb::dbInst_create $block $leaf ${name}_clock_buffer]
-  set net [odb::dbNet_create $block ${name}_clock]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $source_net
-  [$buffer findITerm Y] connect $net
-  [$bank findITerm clk] connect $net
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
+  # A bank's own clock gate takes the buffer's place, sized to drive the macro's clock pin as
+  # the buffer does.
+  if {$gate ne ""} {
+    $gate swapMaster [$db findMaster $::env(FLOW_BANK_CLOCK_GATE)]
+    $sink connect $source_net
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+  } else {
+    set name [lindex [split [$bank getName] .] 0]
+    set buffer [odb::dbInst_create $block $leaf ${name}_clock_buffer]
+    set net [odb::dbNet_create $block ${name}_clock]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $source_net
+    [$buffer findITerm Y] connect $net
+    $sink connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+  }
   puts $report [format "%-14s fed from %-24s (%.1f ps)" [$bank getName] [$source_inst getName] $source_time]
 }
 global_connect
@@ -123,7 +148,8 @@ set bank_inputs [get_pins -of_objects [get_cells -hierarchical -filter "ref_name
   -filter "direction == input && name != clk"]
 report_checks -to $bank_inputs -path_delay min -scenes fast -format full_clock_expanded \
   -fields {slew capacitance fanout} -digits 1 > $reports/4_cts_bank_hold.rpt
-foreach bank $banks {
+foreach entry $banks {
+  set bank [lindex $entry 0]
   set time [get_property [sta::db_to_sta_pin [$bank findITerm clk]] arrival_max_rise]
   puts $report [format "%-12s clock at SS %6.1f ps, lead %6.1f ps" [$bank getName] $time [expr {$register_arrival - $time}]]
 }

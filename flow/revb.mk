@@ -8,10 +8,11 @@ REVB_LANE_MAKE = $(MAKE) --no-print-directory REVISION=b LEVEL=pss_lane BUILD=$(
 REVB_TOP_MAKE = $(MAKE) --no-print-directory REVISION=b LEVEL=pss_top BUILD=$(REVB_TOP_BUILD) \
   LANE_BUILD=$(REVB_LANE_BUILD)
 
-ifneq ($(filter b b1,$(REVISION)),)
+ifneq ($(filter b b1 c,$(REVISION)),)
 
 # spare cells: the same cluster at every site of the level's grids, gates and a tie kept from
-# repair at once, flops built into the clock tree first (flow/spare_grid.tcl)
+# repair at once, flops built into the clock tree first (flow/spare_grid.tcl); revision C changes
+# the cluster's mix (flow/revc.mk)
 SPARES_TCL := flow/spare_grid.tcl
 export FLOW_SPARE_TIE := TIELOx1_ASAP7_75t_R
 export FLOW_SPARE_FLOP := SDFHx1_ASAP7_75t_R

@@ -88,6 +88,34 @@ set clk_flops [expr {[llength $sites] * $::env(FLOW_SPARE_FLOPS)}]
 set share [expr {double($clk_flops) * $registers(ring_clk) / $registers(clk)}]
 set ring_pairs [expr {max(1, int(ceil($share / 2)))}]
 set ring_sites [lrange [lsort -integer -decreasing -indices $catchment] 0 [expr {$ring_pairs - 1}]]
+
+# FLOW_SPARE_RING_PAIRS sets a least number of pairs. A pair beyond the share goes to the free site
+# with the least summed distance to the ring_clk registers, because most catchments hold none
+if {[info exists ::env(FLOW_SPARE_RING_PAIRS)]} {
+  while {[llength $ring_sites] < $::env(FLOW_SPARE_RING_PAIRS)} {
+    set best ""
+    set least Inf
+    set index 0
+    foreach site $sites {
+      if {$index ni $ring_sites} {
+        set total 0
+        foreach register $ring_registers {
+          incr total [expr {abs([lindex $site 0] - [lindex $register 0]) + abs([lindex $site 1] - [lindex $register 1])}]
+        }
+        if {$total < $least} {
+          set least $total
+          set best $index
+        }
+      }
+      incr index
+    }
+    if {$best eq ""} {
+      error "FLOW_SPARE_RING_PAIRS asks for $::env(FLOW_SPARE_RING_PAIRS) pairs of ring_clk spare flops,\
+        more than the [llength $sites] sites"
+    }
+    lappend ring_sites $best
+  }
+}
 set reach [dbu $::env(FLOW_SPARE_RING_REACH)]
 while 1 {
   set farthest {}

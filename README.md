@@ -202,6 +202,8 @@ a link to a cache folder; every stage reruns when the content of its inputs chan
     make b1-report b1-pictures b1-masks  # B1's paths through new cells, pictures, changed layers
     make b1-bench b1-bench-revb          # B1's benches, and its new runs against revision B's RTL
     make own-checks-b1                   # the own checks and the spare check on B1
+    make revc-lane revc-top              # revision C (REVISION=c) to GDS, both levels
+    make own-checks-revc                 # the own checks, the spare check and the muted lane's power on C
     make hold-classes                    # hold buffers of a routed level by class (BUILD=...)
     signoff run signoff/pss_lane.toml    # whole sign-off of a level (pss_top after pss_lane)
 
