@@ -353,3 +353,16 @@ a write in mid-search acts at the next one, and a write after the START frame bu
 reads 1 may act at either. A muted lane's results are all zero, so its carrier's sums are those of
 its other lanes. A carrier with all four lanes muted drains 16 empty entries, and the drain still
 starts once the last offset has reached both lists.
+
+
+Revision C
+==========
+
+Revision C keeps every port, pin, frame, register, result and VERSION value of revision B1, so
+software cannot tell the two apart.
+
+A search uses the ``mute`` and ``part_shift`` of one CONFIG write, never one field of one write and
+the other field of another. Which write that is follows the rows of Requests that meet: a search
+whose ``smp_first`` is accepted while writes are still crossing may take the value that crossed
+last or any of the writes in flight, and one that starts after a reset of either domain, before
+``cfg_ready`` is back, may also take the reset value, 0.
