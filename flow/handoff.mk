@@ -1,5 +1,5 @@
-# hand-off of both levels, frozen, eco, the 1.25 GHz grade (fast), revision B (revb) and revision B1
-# (b1), in build/handoff/VARIANT/LEVEL
+# hand-off of both levels, frozen, eco, the 1.25 GHz grade (fast), revision B (revb), revision B1
+# (b1) and revision C (revc), in build/handoff/VARIANT/LEVEL
 HANDOFF := build/handoff
 HANDOFF_LANE ?= build/pss_lane
 HANDOFF_TOP ?= build/pss_top
@@ -12,11 +12,12 @@ HANDOFF_ECO_LAYOUTS ?= eco-lane eco-top
 HANDOFF_FAST_LAYOUTS ?= fast-top
 HANDOFF_REVB_LAYOUTS ?= revb-top
 HANDOFF_B1_LAYOUTS ?= b1-top
+HANDOFF_REVC_LAYOUTS ?= revc-top
 
-.PHONY: handoff handoff-frozen handoff-eco handoff-fast handoff-revb handoff-b1 handoff-frozen-layouts \
+.PHONY: handoff handoff-frozen handoff-eco handoff-fast handoff-revb handoff-b1 handoff-revc handoff-frozen-layouts \
         handoff-variant
 
-handoff: handoff-frozen handoff-eco handoff-fast handoff-revb handoff-b1
+handoff: handoff-frozen handoff-eco handoff-fast handoff-revb handoff-b1 handoff-revc
 
 handoff-frozen-layouts:
 	$(MAKE) LEVEL=pss_lane BUILD=$(HANDOFF_LANE) views gds
@@ -41,6 +42,10 @@ handoff-revb: $(HANDOFF_REVB_LAYOUTS)
 handoff-b1: $(HANDOFF_B1_LAYOUTS)
 	$(MAKE) REVISION=b1 LEVEL=pss_top BUILD=$(B1_TOP_BUILD) LANE_BUILD=$(B1_LANE_BUILD) \
 	  HANDOFF_TOP_BUILD=$(B1_TOP_BUILD) HANDOFF_VARIANT=b1 handoff-variant
+
+handoff-revc: $(HANDOFF_REVC_LAYOUTS)
+	$(MAKE) REVISION=c LEVEL=pss_top BUILD=$(REVC_TOP_BUILD) LANE_BUILD=$(REVC_LANE_BUILD) \
+	  HANDOFF_TOP_BUILD=$(REVC_TOP_BUILD) HANDOFF_VARIANT=revc handoff-variant
 
 ifeq ($(LEVEL),pss_top)
 

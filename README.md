@@ -204,6 +204,8 @@ a link to a cache folder; every stage reruns when the content of its inputs chan
     make own-checks-b1                   # the own checks and the spare check on B1
     make revc-lane revc-top              # revision C (REVISION=c) to GDS, both levels
     make own-checks-revc                 # the own checks, the spare check and the muted lane's power on C
+    make c-bench c-bench-b1 c-bench-revb # C's benches with the lane check, its new run on B1, B1's runs on B
+    make c-mutants                       # the hand-made mutants of B1 and C (c/mutants/README.rst)
     make hold-classes                    # hold buffers of a routed level by class (BUILD=...)
     signoff run signoff/pss_lane.toml    # whole sign-off of a level (pss_top after pss_lane)
 
