@@ -232,12 +232,11 @@ export FLOW_BANK_CLOCK_LEAD := 80
 export FLOW_BANK_CLOCK_BUFFER := BUFx8_ASAP7_75t_L
 export FLOW_BANK_CLOCK_DELAY := 90
 # Revision C: each bank's own clock gate takes the buffer's place, sized up to drive the macro's
-# pin. It is slower than the buffer, so the tap is taken that much earlier for the same lead.
-# Leaves of BUFx8 at most: with C's many gates they drew 0.05 mW less at the same skew.
+# pin. It is slower than the buffer, so the tap is taken that much earlier, at the root, which
+# leaves the banks little lead and their inputs to hold repair.
 export FLOW_BANK_CLOCK_GATE := ICGx4_ASAP7_75t_R
 ifeq ($(REVISION),c)
 export FLOW_BANK_CLOCK_DELAY := 150
-export FLOW_CTS_BUFFERS := 4 8
 endif
 export FLOW_SETUP_MARGIN := 10
 export FLOW_HOLD_MARGIN := 10

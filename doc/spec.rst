@@ -1298,10 +1298,10 @@ The outcome at each boundary:
   ``smp_first`` on consecutive samples while the pending copy changes, follow the same rule: each
   slot keeps the value taken when it was accepted.
 
-The gate above the datapath's gates opens while an unmuted slot accepted in the last 24 cycles may
-still have work below it (a counter loaded at each unmuted slot's acceptance) or while a sample
-register holds a sample that may be unmuted. Both are registers, so the gate's enable meets its
-earlier clock. The result register is not below it.
+The plan's gate above the datapath's gates (C7) was built and taken out again. It opened for an
+unmuted accepted slot and the 24 cycles after it, but its own branch drew more than it stopped, and
+it added about 48 ps to the lane's clock insertion at SS (run r23). Each stage's own gate stops a
+muted slot's work without it.
 
 Bank clock gates
 ----------------
@@ -1319,9 +1319,9 @@ clock, so the read path and the hold repair at the bank's inputs are timed again
 The bank model's Liberty view charges every clock edge at the clock pin whatever ``ce_in`` is, so
 the banks' own saving is reported apart from the standard cells and is an estimate.
 
-Every new clock gate takes ``scan_en`` as its test enable, the one above the datapath's gates
-included. A bank gate drives only its macro, which is on no chain, so a test pattern cannot observe
-that gate or its enable, and those faults are left untested.
+Every new clock gate takes ``scan_en`` as its test enable. A bank gate drives only its macro,
+which is on no chain, so a test pattern cannot observe that gate or its enable, and those faults
+are left untested.
 
 Spares
 ------

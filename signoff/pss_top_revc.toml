@@ -68,10 +68,9 @@ output_ns = [0.0, 8.0]
 
 [power]
 mode = "func"
-# Placeholder until revision C's lane has its own sign-off run: revision B1's lane, 9.137 mW of
-# standard cells (pss_lane_b1, run r21) and eight banks at 2 mW, rounded up. It is to be replaced
-# by the standard-cell power of pss_lane_revc's run plus 16 mW.
-macro_mw.pss_lane = 25.2
+# Each lane at its own standard-cell power from pss_lane_revc's sign-off run (run r24, 8.007 mW)
+# and eight banks at 2 mW, rounded up to 0.1 mW.
+macro_mw.pss_lane = 24.1
 
 [[inserted]]
 hold = { scan_en = 0 }
