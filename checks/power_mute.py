@@ -116,7 +116,8 @@ def main():
     elif judged.get("share") is None:
         line = f"FAIL power-mute: cannot run, {judged['problems'][0] if judged['problems'] else 'no figures'}"
     else:
-        passed = judged["share"] <= most and not judged["problems"]
+        # the chip figure is part of the measure, so a missing spine report fails the check
+        passed = judged["share"] <= most and not judged["problems"] and judged.get("spine") is not None
         line = (f"{'PASS' if passed else 'FAIL'} power-mute: {summary(judged)}, muted/active "
                 f"{judged['share']:.3f} (at most {args.most})")
         if judged["problems"]:

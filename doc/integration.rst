@@ -391,15 +391,16 @@ analysis takes its sources only there, so a lane fed in any other way is outside
 Hand-off views
 ==============
 
-``make handoff`` writes the views of both levels in five variants, ``frozen`` from the frozen
+``make handoff`` writes the views of both levels in six variants, ``frozen`` from the frozen
 layouts (build/pss_lane and build/pss_top), ``eco`` from the late change (build/pss_lane_eco
 and build/pss_top_eco), ``fast`` from the 1.25 GHz grade (build/pss_lane_fast and
-build/pss_top_fast), ``revb`` from revision B (build/pss_lane_revb and build/pss_top_revb) and
-``b1`` from revision B1 (build/pss_lane_b1 and build/pss_top_b1).
-Each variant goes to build/handoff/VARIANT/pss_lane and build/handoff/VARIANT/pss_top, and
-build/handoff/VARIANT/MANIFEST.txt lists every file with its size and sha256. ``make
-handoff-frozen``, ``make handoff-eco``, ``make handoff-fast``, ``make handoff-revb`` and ``make
-handoff-b1`` write one variant. Before packing, each brings its layouts up to date, the frozen one with ``make LEVEL=pss_lane views
+build/pss_top_fast), ``revb`` from revision B (build/pss_lane_revb and build/pss_top_revb),
+``b1`` from revision B1 (build/pss_lane_b1 and build/pss_top_b1) and ``revc`` from revision C
+(build/pss_lane_revc and build/pss_top_revc). Each variant goes to build/handoff/VARIANT/pss_lane
+and build/handoff/VARIANT/pss_top, and build/handoff/VARIANT/MANIFEST.txt lists every file with
+its size and sha256. ``make handoff-frozen``, ``make handoff-eco``, ``make handoff-fast``,
+``make handoff-revb``, ``make handoff-b1`` and ``make handoff-revc`` write one variant. Before
+packing, each brings its layouts up to date, the frozen one with ``make LEVEL=pss_lane views
 gds`` and ``make LEVEL=pss_top top-layout`` and the late change with ``make eco-lane eco-top``.
 With ``HANDOFF_FROZEN_LAYOUTS`` or ``HANDOFF_ECO_LAYOUTS`` set empty, a variant takes the builds
 as they stand.
