@@ -134,11 +134,11 @@ export FLOW_GDS_EMPTY := $(BANK_MASTER)
 TOP_STAGE_TCL = $(STAGE_TCL) flow/stage_report.tcl flow/top_insertion.tcl
 
 top-cts: $(PLACED_TARGET)
-	@$(STAGE) 4_cts $(LOGS)/4_cts.log "$(PLACED).odb $(TOP_STAGE_TCL) flow/top_cts.tcl" \
+	@$(STAGE) 4_cts $(LOGS)/4_cts.log "$(PLACED).odb $(TOP_STAGE_TCL) flow/top_cts.tcl $(FLOW_HOLD_PAD_SDC)" \
 	  "$(BUILD)/4_cts.odb $(BUILD)/4_cts.def" $(LAYOUT) flow/top_cts.tcl
 
 top-route: top-cts
-	@$(STAGE) 5_route $(LOGS)/5_route.log "$(BUILD)/4_cts.odb $(TOP_STAGE_TCL) flow/top_route.tcl" \
+	@$(STAGE) 5_route $(LOGS)/5_route.log "$(BUILD)/4_cts.odb $(TOP_STAGE_TCL) flow/top_route.tcl $(FLOW_HOLD_PAD_SDC)" \
 	  "$(BUILD)/5_route.odb $(BUILD)/5_route.def" $(LAYOUT) flow/top_route.tcl
 
 top-finish: top-route

@@ -25,11 +25,9 @@ endif
 
 ifeq ($(LEVEL),pss_top)
 export FLOW_SPARE_KINDS := $(subst BUFx4_ASAP7_75t_R:1,BUFx4_ASAP7_75t_R:1 BUFx8_ASAP7_75t_R:1,$(REVC_SPARE_KINDS))
-# C's lane clocks its gated stages through more gates than revision B's, and the top's tree, built
-# at SS on the lane's views, leaves its result registers and the spine's port registers up to
-# 15 ps nearer hold at FF when timed flat than the views show (run r24). The top's hold repair
-# keeps 30 ps on the ends it pads.
-export FLOW_HOLD_MARGIN := 30
+# Timed flat, C's lanes put the spine's result capture and port registers nearer hold at FF than the
+# top's views show (run r24), so the top's repair gives those registers more hold uncertainty
+export FLOW_HOLD_PAD_SDC := constraints/revc_top_hold.sdc
 endif
 
 endif

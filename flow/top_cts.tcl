@@ -55,6 +55,9 @@ report_insertion $reports/4_cts_insertion_tree.rpt
 # count from the registers' mean clock arrival.
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
+if {[info exists ::env(FLOW_HOLD_PAD_SDC)]} {
+  source $::env(FLOW_HOLD_PAD_SDC)
+}
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

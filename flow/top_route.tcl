@@ -3,6 +3,9 @@ source [file join [file dirname [info script]] stage_report.tcl]
 source [file join [file dirname [info script]] top_insertion.tcl]
 set ::clock_tree_built 1
 open_stage 4_cts
+if {[info exists ::env(FLOW_HOLD_PAD_SDC)]} {
+  source $::env(FLOW_HOLD_PAD_SDC)
+}
 set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer M5
 
