@@ -306,25 +306,26 @@ RC. The plan was fixed for each.
      - Each slot carries its own ``mute`` beside its index through the read, capture and beat
        stages; bank access, zeroing and each stage's gate follow the slot that the stage holds.
      - ``lane +test=mutefirst`` and ``lane +test=muteafter`` on C; the lane's bound bank check
+       (``make c-bench``, r24)
    * - PR2
      - Two writes in flight cannot catch the ``mute_hold_q`` mutant: the held copy is taken once,
        and a second write lands 20 ns later at the earliest.
      - moderate
      - The new lane run also writes CONFIG during a ``clk`` reset that follows an odd number of
        transfers and sends a flagged sample within 3 ``ring_clk`` cycles of the release.
-     - ``make c-mutants`` on B1's and C's RTL
+     - ``make c-mutants`` on B1's and C's RTL: ``lane +test=cfgpair`` kills both (r24)
    * - PR3
      - Nothing in the plan lowered the locked standard-cell figure: the locked workload never
        mutes, and bank gating saves only in the banks' own power.
      - moderate
      - The baseline (r22) and the plan's items, each with its estimate on the locked workload,
        before the RTL.
-     - r22 and the power goals of both revision C sign-off runs
+     - r22, and the power goals of ``pss_lane_revc`` and ``pss_top_revc`` (8.007 and 3.107 mW, r24)
    * - PR4
      - ``make signoff`` would pass 5 hours.
      - moderate
      - Two whole runs side by side where memory allows.
-     - the clean run of release 1.4
+     - the clean run of release 1.4, not yet run
    * - RC1
      - The slot took the active ``mute`` of its accepting cycle, which still holds the previous
        search's value when the sample carries ``smp_first``; after a muted search, sample 0 of
@@ -332,7 +333,7 @@ RC. The plan was fixed for each.
      - serious
      - The slot takes the pending copy when its sample carries ``smp_first``, as B1 gates that
        sample, and the active copy otherwise.
-     - ``lane +test=muteafter`` on C
+     - ``lane +test=muteafter`` on C (r24)
    * - RC2
      - With the reset term out of the gates, registers that a reset must clear (sample count,
        slot indices and bits, bank ``ce`` and ``we``, valid bits, ``res_vld``, the spine's
@@ -340,57 +341,58 @@ RC. The plan was fixed for each.
      - serious
      - They stay on the free clock or behind a gate whose enable keeps the reset term; the
        specification lists them and says which datapath registers are left uncleared.
-     - ``lane +test=resets``, ``top +test=resets`` and the four-state reset run on C
+     - ``lane +test=resets``, ``top +test=resets`` and the four-state reset run on C (r24)
    * - RC3
      - The first estimate of C1 charged reset cycles with the branches' data power, and the adds
        were low: the lane's margin over the locked saving was thinner than shown.
      - moderate
      - C1 re-derived from the clock power alone (0.49 mW), adds at 0.05 mW, and C3 widened to
        hold the multipliers' operands in pass A.
-     - the measured power of ``pss_lane_revc``
+     - the measured power of ``pss_lane_revc``: 8.007 mW against the plan's 7.81 (r23, r24)
    * - RC4
      - The bank gates' reasoning was wrong, and the bench's bank model on a gated clock holds read
        data over idle cycles, which hides a capture that slips by a cycle.
      - moderate
      - The capture timing is held by the control's assertions and the bound bank check; ``ce``
        and ``we`` stay on the free clock; the read path is timed again at sign-off.
-     - the lane's runs on C with the bound check; the sign-off's slack on C
+     - the lane's runs on C with the bound check; the sign-off's slack on C (r24)
    * - RC5
      - A muted slot's beats reopened the result register's gate, and a gate above it would open
        for every beat; an enable that ORs 25 others meets setup at an earlier clock.
      - moderate
      - The result register is not below the gate above, loads 0 once and holds; the gate above
        takes a registered enable.
-     - the muted lane's power run on C
+     - the muted lane's power run on C: 0.907 mW (r24); the gate above was later dropped (r23)
    * - RC6
      - New gates on port registers (the lane's sample register, the spine's ingress register and
        last fan-out stage) change their clock depth against the port budgets.
      - moderate
      - Those registers stay on the free clock; the result register keeps revision B's one gate.
-     - the sign-off's port timing and flat timing on C
+     - the sign-off's port timing and flat timing on C (r24)
    * - RC7
      - The complement of I+Q reaches +64 and needs a carry; the four-way selection sits in front
        of the lane's slowest stage but one.
      - minor
      - The count of complemented terms is still added; C8 is kept only if the correlator's adder
        stage keeps its slack.
-     - the lane's benches; the slack of the correlator's adder stage on C
+     - the lane's benches; C8 was dropped for its power, not its slack (r23)
    * - RC8
      - S2 and S3 claimed the whole clock cost of their registers.
      - minor
      - S2 on the first fan-out stage only, S3 dropped (RC6).
-     - the measured power of ``pss_top_revc``
+     - the measured power of ``pss_top_revc``: 3.107 mW (r24)
    * - RC9
      - Only the bank gates were given a test enable; a bank gate's enable is unobservable; spare
        flops on the free clock need a hold loop inside a gated group.
      - minor
      - Every new gate takes ``scan_en``; the untested bank-gate faults and the hold loop are
        written down; the chains are counted again.
-     - the scan-shift check on C
+     - the scan-shift check on C (r24)
    * - RC10
      - Boundaries not listed: an ``smp_first`` dropped by overrun, gaps, searches of one or two
        slots, ``smp_first`` on consecutive samples while the pending copy changes.
      - minor
      - The specification states each; the new lane run takes gaps and an overrun at the mute
        boundaries.
-     - the new lane run on C and B1
+     - ``lane +test=cfgpair`` on C and B1 (r24); gaps and overrun at the mute boundaries are
+       not in it, and are listed

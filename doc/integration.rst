@@ -585,6 +585,60 @@ clock.
 ``make handoff`` writes B1's views as the variant ``b1`` (build/handoff/b1), with the same 29
 files as the other variants.
 
+Revision C
+==========
+
+Revision C is the next all-layer revision after B1 (``REVISION=c``, build/pss_lane_revc and
+build/pss_top_revc, signoff/pss_lane_revc.toml and pss_top_revc.toml, run r24). Its function and
+registers are B1's, VERSION values included, so software cannot tell the two apart; its RTL stops a
+muted lane's datapath slot by slot and gates the clocks that B1 ran in every cycle (the
+specification, section Revision C).
+
+Nothing changes at the pins or the outline. The outlines, every pin's position, layer and order,
+the power straps and feed points, clocks, resets, modes, port budgets and scan chains are revision
+B's, and the sign-off's frozen check holds ports, pins, pin order and outline to revision B's final
+DEF at both levels. The lane's clock insertion, which the top balances each lane's clock pin
+against, is given by the lane's timing views as before: 232 ps mean at SS (revision B 232 ps).
+
+.. list-table:: Power for the chip's budget, on the locked workload at TT
+   :header-rows: 1
+
+   * - figure
+     - revision B1
+     - revision C
+   * - lane standard cells, active (sign-off)
+     - 9.137 mW
+     - 8.007 mW (own power run 8.073 mW)
+   * - lane standard cells, muted (own power run; B1 active 9.233 mW there)
+     - 6.159 mW
+     - 0.907 mW
+   * - lane with eight banks at 2 mW, as the top counts it
+     - 25.2 mW (counted as 25.0)
+     - 24.1 mW
+   * - spine standard cells
+     - 3.728 mW
+     - 3.107 mW
+   * - chip, all eight lanes active (own power run, 64 banks at 2 mW)
+     - 205.6 mW
+     - 195.7 mW
+   * - chip, two antennas (two lanes of each carrier muted)
+     - 193.3 mW
+     - 167.0 mW
+
+The banks' own power falls too, since each bank's clock now reaches it only at its accesses, but
+the bank model's Liberty view charges every clock edge whatever ``ce_in`` is, so that figure (the
+lane's banks at 7.0 mW in Liberty terms against 25.4 mW in B1) is an estimate and is not counted
+above.
+
+Spares are laid out as revision B's, with the mix corrected by what B1 took: two AO32x1 and two
+AND3x1 in every cluster, a BUFx8 beside the BUFx4 in the spine's, and three pairs of ``ring_clk``
+spare flops in the lane. ``make own-checks-revc`` checks them (586 in the lane, 3.11% of its cells, and 1,200 in the spine, 5.23%, every kind within its bound). A metal fix that adds
+a register inside a gated group needs an AO22 loop to hold it, since spare flops are on the free
+clock.
+
+``make handoff`` writes C's views as the variant ``revc`` (build/handoff/revc), with the same 29
+files as the other variants.
+
 Open items
 ==========
 

@@ -1229,6 +1229,44 @@ front of that adder stage, so it is timed after synthesis and placement and kept
 keeps its slack. The top's limit follows: eight lanes at 7.9 + 16 mW and the spine at 3.3 mW give
 about 194.5 mW against 197.4 mW.
 
+As built
+--------
+
+Trial layouts (run r23) kept C1 to C6 and the spine's S1 and S2, and dropped two items. C8's
+four-way selection drew 0.19 mW more in logic than its 64 registers saved, so the correlator keeps
+B1's three sign registers a tap. C7's gate drew more in its own branch than it stopped and added
+48 ps of clock insertion, which the top's tree then had to match, so it was taken out. Each bank's
+clock gate stands where the bank's clock buffer stood, sized up to ICGx4 to drive the macro's pin.
+The signed-off figures (run r24) are these:
+
+.. list-table:: Standard-cell power on the locked workload at TT, revision B1 (r22) and C (r24)
+   :header-rows: 1
+
+   * - level
+     - revision B1
+     - revision C
+     - locked limit
+     - aim
+   * - lane, ``power_mw - macro_power_mw``
+     - 9.137 mW
+     - 8.007 mW (12.4% less)
+     - 8.20 mW
+     - 7.3 mW, not reached
+   * - spine, ``power_mw - macro_power_mw`` of the top
+     - 3.728 mW
+     - 3.107 mW (16.7% less)
+     - 3.73 mW
+     - 3.54 mW, reached
+   * - top, with each lane at 24.1 mW
+     - 203.7 mW (lanes at 25 mW)
+     - 195.9 mW
+     - 197.4 mW
+     -
+
+The lane's saving, 1.13 mW, falls short of the plan's 1.33 mW by C8 and C7 and the small gates'
+own branch buffers. The rest of the aim would need the correlator's work in every cycle of a slot
+or its adder stage changed, which the lane's timing leaves no room for (about 44 ps at SS).
+
 Ports and resets
 ----------------
 

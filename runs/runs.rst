@@ -233,3 +233,34 @@ cell area without taps, in um². A run's record is the .rst file named in the fi
      - as r10, r12, r16 and r20
      - 0 router markers, DRC pass
      - as r10, r12, r16 and r20
+   * - `r22 <r22_power_baseline.rst>`_
+     - 3641821
+     - both, revision B1's power taken apart (r21's sign-off power runs)
+     - lane 9.137 mW, spine 3.728 mW of standard cells on the locked workload at TT
+     - as r20
+     - 0
+     - as r20
+     - as r20
+     - as r20
+     - as r20
+   * - `r23 <r23_revc_trials.rst>`_
+     - b44b5ea
+     - lane, revision C, scratch layouts to views and power runs (eight trials)
+     - standard cells 8.177 to 8.006 mW; C8 and C7 dropped, bank gates at ICGx4
+     - +27.3 to +35.7
+     - 0
+     - +4.4 to +9.1
+     - not recorded
+     - not run
+     - 3,309 to 3,334
+   * - `r24 <r24_revc_signoff.rst>`_
+     - 53c8b6b, f97d207
+     - both, revision C from scratch, whole sign-off and own checks
+     - SIGNOFF PASS at pss_lane_revc and pss_top_revc; every own check passes; lane 8.007 mW,
+       spine 3.107 mW, muted lane 0.907 mW
+     - +35.0 / +33.4
+     - 0
+     - +5.6 / +3.4
+     - lane 2, top 2,702 tracks over adjusted capacity, no edge short
+     - 0 router markers, DRC pass
+     - 3,308.8 (lane)

@@ -69,6 +69,21 @@ pss_lane_revb,setup_slack_ns,0.030458
 pss_lane_revb,synth_cells,17529
 pss_lane_revb,timed_endpoints,19758
 pss_lane_revb,wire_length_um,105115
+pss_lane_revc,bench_cycles_per_offset,6
+pss_lane_revc,cell_area_um2,3308.77
+pss_lane_revc,cell_power_mw,8.00648
+pss_lane_revc,core_area_um2,7371.65
+pss_lane_revc,die_area_um2,10535
+pss_lane_revc,excepted_endpoints,54
+pss_lane_revc,exceptions,7
+pss_lane_revc,hold_slack_ns,0.005648
+pss_lane_revc,max_delays_ns,10.8888
+pss_lane_revc,period_ns,0.8888
+pss_lane_revc,power_mw,31.013
+pss_lane_revc,setup_slack_ns,0.034956
+pss_lane_revc,synth_cells,16947
+pss_lane_revc,timed_endpoints,20736
+pss_lane_revc,wire_length_um,105487
 pss_top,bench_cycles_per_offset,6
 pss_top,cell_area_um2,3639.37
 pss_top,core_area_um2,108180
@@ -139,3 +154,18 @@ pss_top_revb,setup_slack_ns,0.028729
 pss_top_revb,synth_cells,15471
 pss_top_revb,timed_endpoints,22100
 pss_top_revb,wire_length_um,367542
+pss_top_revc,bench_cycles_per_offset,6
+pss_top_revc,cell_area_um2,3677.66
+pss_top_revc,cell_power_mw,3.10744
+pss_top_revc,core_area_um2,108180
+pss_top_revc,die_area_um2,108641
+pss_top_revc,excepted_endpoints,352
+pss_top_revc,exceptions,20
+pss_top_revc,hold_slack_ns,0.003427
+pss_top_revc,max_delays_ns,0.8888
+pss_top_revc,period_ns,0.8888
+pss_top_revc,power_mw,195.907
+pss_top_revc,setup_slack_ns,0.033388
+pss_top_revc,synth_cells,15242
+pss_top_revc,timed_endpoints,22086
+pss_top_revc,wire_length_um,366089

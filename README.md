@@ -11,14 +11,32 @@ registers in [doc/interface.rst](doc/interface.rst), the plan's review in
 
 ![The routed top: lanes 0-3 above the spine, 4-7 mirrored below (run r07; r10 rebuilt it byte for byte)](runs/pictures/r07_pss_top_routed.png)
 
-**Status: signed off, all five designs; release 1.3.** `make signoff SIGNOFF_RELEASE=1` from a
-clean clone (run r21, commit ce9ab5b, 259 minutes) gives SIGNOFF PASS under the release bars
-for the lane (`pss_lane`) and the top (`pss_top`), for the late change (ECO) at both levels
+**Status: six designs signed off; release 1.3.** `make signoff SIGNOFF_RELEASE=1` from a clean
+clone (run r21, commit ce9ab5b, 259 minutes) gives SIGNOFF PASS under the release bars for the
+lane (`pss_lane`) and the top (`pss_top`), for the late change (ECO) at both levels
 (`pss_lane_eco`, `pss_top_eco`), for the 1.25 GHz grade at both levels (`pss_lane_fast`,
 `pss_top_fast`), for revision B at both levels (`pss_lane_revb`, `pss_top_revb`) and for
-revision B1 at both levels (`pss_lane_b1`, `pss_top_b1`); every own check passes, and the
+revision B1 at both levels (`pss_lane_b1`, `pss_top_b1`). Revision C (`pss_lane_revc`,
+`pss_top_revc`) gives SIGNOFF PASS on the working build (r24, commits 53c8b6b and f97d207) with
+every own check passing; it has not yet been through a clean build or the release bars. The
 pending list is empty. Release 1.0 (runs r10 and r11), release 1.1 (runs r13 and r14), release
 1.2 (runs r18 and r19) and release 1.3 (run r21) are described at the end.
+
+**Revision C, runs r22 to r24: signed off at both levels; release 1.4 not yet recorded.** The
+next all-layer revision after B1 (`REVISION=c`, signoff/pss_lane_revc.toml and
+pss_top_revc.toml): B1's function and registers, VERSION values included, written as RTL with the
+standard-cell power recovered at its causes and a muted lane stopped slot by slot (the
+specification, section Revision C; c/rtl.patch on B1's sources). r22 took B1's power apart, the
+plan was reviewed before the RTL (the design review, section Revision C), r23 tried the lane's
+changes in scratch layouts, and r24 built and signed off both levels. The lane's standard cells
+fell from 9.137 to 8.007 mW on the locked workload (limit 8.20 mW, aim 7.3 mW not reached), the
+spine's from 3.728 to 3.107 mW (limit 3.73 mW, aim 3.54 mW reached) and the top from 203.7 to
+195.9 mW (limit 197.4 mW). A muted lane draws 0.907 mW, 0.112 of an active one (at most a third),
+where B1's muted lane drew 6.159 mW. Both levels give SIGNOFF PASS, flat timing is met in all
+eight placements and every own check passes. Release 1.4, a clean `make signoff
+SIGNOFF_RELEASE=1` of all twelve configurations, is still to be run.
+
+![Revision C's lane, routed (run r24)](runs/pictures/r24_pss_lane_revc_routed.png)
 
 **Revision B1, runs r20 and r21: signed off at both levels, release 1.3.** A metal-only
 change on revision B for two-antenna operation (`REVISION=b1`, signoff/pss_lane_b1.toml and
@@ -117,6 +135,21 @@ applied to a copy of the sources.
 | benches | at most 12 runs and under 40 s a testbench | lane 11 runs in 1.4 s, top 12 runs in 12.8 s (Verilator); every new and changed run fails on revision B's RTL; mutants lane 29 of 30, top 28 of 30 | r20 (`make b1-bench b1-bench-revb`) | met |
 | power and IR drop | lane 0.5%, top 2.5% | lane 50.5 mW in its own run, drop 0.344%; top 203.7 mW with 25 mW a lane, drop 1.61% (as revision B) | r20 | met |
 | DRC, LVS, routing | no marker | both levels: DRC and LVS pass, 0 router markers | r20 | met |
+| **Revision C (all-layer, power)** | | | | |
+| lane standard cells | at most 8.20 mW on the locked workload at TT (aim 7.3) | 8.007 mW (B1 9.137 mW, 12.4% less) | r24 (53c8b6b) | met; aim not reached |
+| spine standard cells | at most 3.73 mW (aim 5% below) | 3.107 mW (16.7% less) | r24 (f97d207) | met, aim reached |
+| top power | at most 197.4 mW, lanes at their own figure + 16 mW | 195.9 mW, each lane at 24.1 mW | r24 (f97d207) | met |
+| muted lane | at most a third of an active lane (own power run) | 0.907 mW against 8.073 mW, 0.112 (B1 6.159 against 9.233 mW); chip 167.0 mW with two antennas, 195.7 mW all active | r24 (`make check-power-mute`) | met |
+| main clock, setup at SS | slack >= 0 at 0.8888 ns | lane +35.0 ps, top +33.4 ps (sign-off); flat +32.8 ps | r24 | met |
+| hold at FF | slack >= 0 | lane +5.6 ps, top +3.4 ps; flat +2.9 ps, +4.2 ps across a lane boundary (u_lane1) | r24 | met, thinner than B |
+| shift mode, 10 ns | slack >= 0 | flat setup +249.0 ps, hold +11.2 ps | r24 (`make own-checks-revc`) | met |
+| clock | lane's largest insertion and skew at SS beside B's and 1.0's | lane 245.4 ps, skew 25.6 ps (B 242.0, 17.5; 1.0 243.4); spine skew 53.9 ps (B 57.7, 1.0 33.9) | r24 (`make check-clock-report`) | reported |
+| outlines, pins | revision B's | frozen check: ports, pins, pin order and outline unchanged at both levels | r24 | met |
+| spares | 2% of each level's cells; every kind within its bound; C's mix | lane 586 (3.11%), top 1,200 (5.23%); lane `ring_clk` flops 6, 11.8 um (bound 30) | r24 (`make check-spares`) | met |
+| scan | 8 chains a level, at most 1,000 flops; gates' test enable on `scan_en` | lane 82 to 685 flops, spine chains up to 688; every chain shifts | r24 | met |
+| benches and mutants | at most 12 runs, 40 s a bench | lane 12 runs in 1.12 s, top 12 in 14.5 s; sign-off mutants lane 29 of 30, top 29 of 30; hand-made 16 of 16 killed | r24 (`make c-bench c-mutants`) | met |
+| IR drop, layers, DRC, LVS | 0.5% and 2.5%; M1-M6 and M1-M7 | lane 0.191%, top 1.556%; DRC and LVS pass, 0 router markers | r24 | met |
+| cells | lane ceiling 44,000, spine 30,000 | lane 16,947 synthesized, 18,817 placed; spine 15,242 and 22,956 | r24 | within the ceilings |
 
 Figures that depend on the banks' single typical Liberty view are estimates, as the sign-off
 command notes. The run table and the record of each run are in [runs/](runs/runs.rst), with
@@ -127,19 +160,37 @@ items that the chip inherits, are in [doc/integration.rst](doc/integration.rst).
 ### Open and listed
 
 - Nothing is on the pending list (signoff/pending is empty).
+- Revision C: release 1.4 (a clean `make signoff SIGNOFF_RELEASE=1` of all twelve
+  configurations from a fresh clone) has not been run; C is signed off on the working build only
+  (r24), and `make signoff`'s time with C and its two whole runs side by side is not yet measured.
+- Revision C: the lane's aim of 7.3 mW is not reached (8.007 mW). Of the plan's items, C8 drew more
+  than it saved and C7 cost power and 48 ps of clock insertion, so both were dropped (r23).
+- Revision C: flat hold at FF is +2.9 ps, and +4.2 ps across u_lane1's boundary, against revision
+  B's +7.6 and +8.3 ps; it needs constraints/revc_top_hold.sdc, with which the top carries 2,588
+  hold buffers (revision B 262). The top's global route ended 2,702 tracks over the adjusted
+  capacity (revision B 640), with no edge short, and routed clean.
+- Revision C: each bank's clock gate is fed from the root of the lane's tree, so the banks lead the
+  registers by only a few ps and their inputs take hold buffers (163 in the lane, B 61); the
+  banks' own power saving rests on their Liberty view and is an estimate; the bank gates' enables
+  cannot be observed by a test pattern.
+- Revision C: the review asked for lane runs with gaps between samples and an overrun at each mute
+  boundary (RC10); the lane bench holds its twelfth run, `cfgpair`, without them, so those
+  boundaries are covered only by the specification's reasoning and the control's assertions.
+- Revision C: the sign-off's lane mutant 104 (the delay line shifting for a muted slot) survives
+  its bench, which sees only ports; it changes power alone, and the lane check in the project's own
+  runs kills the same change (hand-made `delay_gate_muted`).
 - Revision B1: the lane's two `ring_clk` spare flops are used, so a later change on the lane's
   ring side needs a new base. The nearest spares of several kinds went to the change: the lane's
   farthest cell from an AO32 is now 60.1 um (bound 26) and the spine's from an AND3 92.4 um
   (bound 30); `make check-spares-b1` reports every kind's budget (r20).
 - Revision B1: three spare ties also hold low the unused inputs of taken AO21, AO22 and AO32
   gates, and one holds the lane's VERSION bit 0 read term low; the B1 spare check lists them.
-- Revision B1: on revision B's RTL, most of B1's changed top runs and the new `mute` run fail
-  first at the VERSION read, before any mute or zero-metric check is reached. The mute and
-  zero-metric logic is held by the sign-off's mutants on B1's RTL (lane 29 of 30, top 28 of 30,
-  no survivor in B1's logic) and by the lane's new runs, which fail on the mute itself.
-- Revision B1: of ten mutants written by hand in B1's logic, two survive: `mute_hold_q` or
-  `mute_pend_q` loading in every cycle. Each changes the pending value only while a transfer is
-  in flight, where the specification leaves the order free.
+- Revision B1: B1's changed and new runs, run on revision B's RTL with revision B's VERSION
+  values by plusarg (`make c-bench-revb`), each fail at their own mute or zero-metric check; four
+  of B1's changed runs changed only in their VERSION values and pass there (r24).
+- Revision B1: the ten hand-made mutants of B1's logic are now patches (c/mutants/b1/); the two
+  that survived B1's benches (`mute_hold_q` or `mute_pend_q` loading in every cycle) are killed by
+  C's lane run `cfgpair` on B1's RTL (`make c-mutants`).
 - Revision B: the sign-off's hold is thinner than release 1.0's (lane +3.8 ps, top +6.6 ps, both
   on input ports with a minimum input delay of 0), since the repair no longer pads ends that
   meet its margin; flat timing across the lane boundary is as before (r16).
