@@ -1263,9 +1263,13 @@ The signed-off figures (run r24) are these:
      - 197.4 mW
      -
 
-The lane's saving, 1.13 mW, falls short of the plan's 1.33 mW by C8 and C7 and the small gates'
-own branch buffers. The rest of the aim would need the correlator's work in every cycle of a slot
-or its adder stage changed, which the lane's timing leaves no room for (about 44 ps at SS).
+The layouts measure units, not items, so each item's saving is read from the units it changed, with
+C1's reset cycles spread over all of them: the combine 0.48 mW (C1 to C3), the correlator 0.21 mW
+(C1, C5), the clock tree 0.13 mW (C5, C6, and the banks' clock buffers replaced by their gates), the
+control 0.09 mW (C5), the delay line and the result 0.06 mW (C1) and the magnitude 0.05 mW (C1, C2,
+C4). The lane's saving, 1.13 mW, falls short of the plan's 1.33 mW by C8 and C7 and the small gates'
+own branch buffers. The rest of the aim would need the correlator's work in every cycle of a slot or
+its adder stage changed, which the lane's timing leaves no room for (about 44 ps at SS).
 
 Ports and resets
 ----------------

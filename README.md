@@ -268,18 +268,21 @@ views. It then builds the 1.25 GHz grade from scratch, signs off `pss_lane_fast`
 `pss_top_fast` whole and runs the grade's own checks, does the same for revision B
 (`pss_lane_revb`, `pss_top_revb`, its own checks and the spare check), makes revision B1 on
 revision B's layouts with its reports, pictures, mask list and benches, signs off `pss_lane_b1`
-and `pss_top_b1` whole beside B1's own checks, and writes the hand-off views of all five
-variants. It writes build/signoff/summary.txt and fails unless every level gives SIGNOFF PASS and
+and `pss_top_b1` whole beside B1's own checks, builds revision C from scratch with its benches
+and hand-made mutants, signs off `pss_lane_revc` and `pss_top_revc` whole and runs C's own checks,
+and writes the hand-off views of all six variants. Each lane's whole run goes beside a top's, two
+at a time. It writes build/signoff/summary.txt and fails unless every level gives SIGNOFF PASS and
 every own check passes. Its whole runs write their figures to runs/signoff.csv (`--record`);
 with `SIGNOFF_RELEASE=1` they run under the release bars instead (`--release`: an open item
 fails, and each run's figures are compared with runs/signoff.csv rather than written), so that
-one clean run is also the release runs of all ten configurations. A clean run of the whole target without revision B took 186 minutes on 15 cores (r13,
+one clean run is also the release runs of all twelve configurations. A clean run of the whole target without revision B took 186 minutes on 15 cores (r13,
 commit bdc2116, `SIGNOFF_JOBS=10 THREADS=4`): 121 for release 1.0's part and 65 for the grade.
 The six whole sign-off runs, one at a time, are 180 of those minutes. With revision B a clean
 run took 241 minutes (r18, commit 44fa2d8). With revision B1, under the release bars, a clean run
 took 259 minutes (r21, commit ce9ab5b, `SIGNOFF_JOBS=10 THREADS=4 SIGNOFF_RELEASE=1`), within
 the specification's aim of about 5 hours: B1's layout and benches run beside revision B's top
-sign-off, and its two whole runs took 7 and 40 minutes.
+sign-off, and its two whole runs took 7 and 40 minutes. With revision C, whose whole runs took
+15 and 43 minutes on the working build (r24), a clean run has not yet been timed.
 
 The test command, which CI runs, is
 
