@@ -295,14 +295,18 @@ sign-off of each level, and runs the ECO's benches on the patched RTL and agains
 one. It also checks that the grade's generated constraints are current and takes the fast lane
 through placement with its early sign-off, and revision B's lane through placement with its
 early sign-off and the spare check on its placed database, and revision B1's new bench runs in
-the compiled simulator on B1's RTL and against revision B's, with B1's model. CI (.ci/run, with
+the compiled simulator on B1's RTL and against revision B's, with B1's model, and revision C's
+lane through placement with its early sign-off and spare check and C's new bench run on C's and
+B1's RTL. CI (.ci/run, with
 an empty HOME, in a fresh clone) passed at commit ca9c395, B1's steps included, in 1,088 s
 (18 minutes), against 1,456 s at release 1.2's commit d40433a without them. B1's steps take 45 s
 (its four bench builds side by side). The two levels' bench and mutant runs go side by side with
 8 jobs each (the top's mutants 462 s, from 627 s alone with 4), the late change's benches build
 both levels side by side, and the model's self-check runs in the event simulator; no check was
 dropped. At ea89a94, before the levels ran side by side, CI took 1,390 s. At release 1.3's commit
-17a0688 CI passed in a fresh clone with an empty HOME in 1,026 s (17 minutes).
+17a0688 CI passed in a fresh clone with an empty HOME in 1,026 s (17 minutes). With revision C's
+lane through placement, its early sign-off and spare check and C's new bench runs, CI passed at
+commit 48d6b70 in a fresh clone with an empty HOME in 1,132 s (19 minutes).
 
 ## Release 1.0
 
