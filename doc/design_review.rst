@@ -394,5 +394,5 @@ RC. The plan was fixed for each.
      - minor
      - The specification states each; the new lane run takes gaps and an overrun at the mute
        boundaries.
-     - ``lane +test=cfgpair`` on C and B1 (r24); gaps and overrun at the mute boundaries are
-       not in it, and are listed
+     - ``lane +test=cfgpair`` on C and B1: unmuted, muted and unmuted searches with random gaps
+       and four early flagged samples dropped at the boundaries (r24)

@@ -190,9 +190,11 @@ Own checks
      - 3 stages in all eight lanes; 0%; no unknown output; 200 offsets checked
      -
 
-C's benches (``make c-bench c-bench-b1 c-bench-revb``): the lane bench's 12 runs take 1.12 s and
-the top's 12 take 14.5 s in Verilator (limit 40 s each), all passing with the lane check bound in,
-and the muted workload passes in the event simulator. ``cfgpair`` passes on B1's RTL. On revision
+C's benches (``make c-bench c-bench-b1 c-bench-revb``): the lane bench's 12 runs take 1.54 s and
+the top's 12 take 18.0 s in Verilator (limit 40 s each), all passing with the lane check bound in,
+and the muted workload passes in the event simulator. ``cfgpair``, which also runs an unmuted, a muted and an unmuted search back to back with random
+gaps and drops four early flagged samples at the boundaries (review finding RC10), passes on B1's
+RTL. On revision
 B's RTL with revision B's VERSION values, lane ``mutewrite`` and ``muteregs`` fail at the CONFIG
 read-back, ``mutefirst`` and ``muteafter`` at offset 0 of the muted search, top ``ties`` at the
 offset of metric 0, ``resets``, ``ring`` and ``mute`` at the lane CONFIG read-back and

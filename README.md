@@ -147,7 +147,7 @@ applied to a copy of the sources.
 | outlines, pins | revision B's | frozen check: ports, pins, pin order and outline unchanged at both levels | r24 | met |
 | spares | 2% of each level's cells; every kind within its bound; C's mix | lane 586 (3.11%), top 1,200 (5.23%); lane `ring_clk` flops 6, 11.8 um (bound 30) | r24 (`make check-spares`) | met |
 | scan | 8 chains a level, at most 1,000 flops; gates' test enable on `scan_en` | lane 82 to 685 flops, spine chains up to 688; every chain shifts | r24 | met |
-| benches and mutants | at most 12 runs, 40 s a bench | lane 12 runs in 1.12 s, top 12 in 14.5 s; sign-off mutants lane 29 of 30, top 29 of 30; hand-made 16 of 16 killed | r24 (`make c-bench c-mutants`) | met |
+| benches and mutants | at most 12 runs, 40 s a bench | lane 12 runs in 1.54 s, top 12 in 18.0 s; sign-off mutants lane 29 of 30, top 29 of 30; hand-made 16 of 16 killed | r24 (`make c-bench c-mutants`) | met |
 | IR drop, layers, DRC, LVS | 0.5% and 2.5%; M1-M6 and M1-M7 | lane 0.191%, top 1.556%; DRC and LVS pass, 0 router markers | r24 | met |
 | cells | lane ceiling 44,000, spine 30,000 | lane 16,947 synthesized, 18,817 placed; spine 15,242 and 22,956 | r24 | within the ceilings |
 
@@ -173,9 +173,6 @@ items that the chip inherits, are in [doc/integration.rst](doc/integration.rst).
   registers by only a few ps and their inputs take hold buffers (163 in the lane, B 61); the
   banks' own power saving rests on their Liberty view and is an estimate; the bank gates' enables
   cannot be observed by a test pattern.
-- Revision C: the review asked for lane runs with gaps between samples and an overrun at each mute
-  boundary (RC10); the lane bench holds its twelfth run, `cfgpair`, without them, so those
-  boundaries are covered only by the specification's reasoning and the control's assertions.
 - Revision C: the sign-off's lane mutant 104 (the delay line shifting for a muted slot) survives
   its bench, which sees only ports; it changes power alone, and the lane check in the project's own
   runs kills the same change (hand-made `delay_gate_muted`).
