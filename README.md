@@ -303,7 +303,8 @@ both levels side by side, and the model's self-check runs in the event simulator
 dropped. At ea89a94, before the levels ran side by side, CI took 1,390 s. At release 1.3's commit
 17a0688 CI passed in a fresh clone with an empty HOME in 1,026 s (17 minutes). With revision C's
 lane through placement, its early sign-off and spare check and C's new bench runs, CI passed at
-commit 48d6b70 in a fresh clone with an empty HOME in 1,132 s (19 minutes).
+commit 48d6b70 in a fresh clone with an empty HOME in 1,132 s (19 minutes), and at 876a012, with
+the extended `cfgpair`, in 1,148 s.
 
 ## Release 1.0
 
