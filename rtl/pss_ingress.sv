@@ -10,6 +10,7 @@ module pss_ingress (
   input  logic [7:0]  cfg_ready,
   input  logic        drain_done,
   output logic        busy,
+  output logic        started,
   output logic        search_start,
   output logic [15:0] last_offset,
   output logic        smp_vld,
@@ -23,6 +24,7 @@ module pss_ingress (
   logic [95:0] data_q;
   logic        offered_q;
   logic        busy_q;
+  logic        started_q;
   logic        start_q;
   logic [15:0] last_offset_q;
   logic [16:0] beats_left_q;
@@ -51,12 +53,15 @@ module pss_ingress (
 
   assign beat = valid_q && offered_q;
 
-  // search control; a launch waits for every lane's cfg_ready
+  // search control; a launch waits for every lane's cfg_ready. busy_q holds from the launch to the
+  // end of the drain, so that no second launch is taken meanwhile; started_q holds from the first
+  // beat, which carries smp_first to the lanes, to the end of the drain, and is STATUS busy
   assign start = launch && &cfg_ready && !busy_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       busy_q <= 1'b0;
+      started_q <= 1'b0;
       start_q <= 1'b0;
     end else begin
       start_q <= start;
@@ -64,6 +69,10 @@ module pss_ingress (
         busy_q <= 1'b1;
       else if (drain_done)
         busy_q <= 1'b0;
+      if (smp_first)
+        started_q <= 1'b1;
+      else if (drain_done)
+        started_q <= 1'b0;
     end
   end
 
@@ -115,6 +124,7 @@ module pss_ingress (
   assign s_ready = ready_q;
   assign launch_taken = start;
   assign busy = busy_q;
+  assign started = started_q;
   assign search_start = start_q;
   assign last_offset = last_offset_q;
 
@@ -128,5 +138,9 @@ module pss_ingress (
     assert property (@(posedge clk) disable iff (rst_n !== 1'b1) ready_q |-> !$past(take, gap))
       else $error("s_ready high %0d cycles after a taken beat", gap);
   end
+
+  // the first beat comes only in a launched search
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) started_q |-> busy_q)
+    else $error("started without a launched search");
 
 endmodule

@@ -15,6 +15,7 @@ module pss_ring_spine (
   output logic [15:0]      launch_len,
   input  logic             launch_taken,
   input  logic             busy,
+  input  logic             started,
   input  logic             drain_start,
   input  logic             drain_done
 );
@@ -62,6 +63,7 @@ module pss_ring_spine (
   logic             drain_seen_q;
   logic             done_seen_q;
   logic             busy_sync;
+  logic             started_sync;
   logic [7:0]       lane_ready;
   logic             start_write;
   logic             refuse;
@@ -127,7 +129,7 @@ module pss_ring_spine (
     case (in_addr)
       ADDR_VERSION:    read_data = VERSION;
       ADDR_SEARCH_LEN: read_data = search_len_q;
-      ADDR_STATUS:     read_data = {11'd0, pending_q, refused_q, done_seen_q, drain_seen_q, busy_sync};
+      ADDR_STATUS:     read_data = {11'd0, pending_q, refused_q, done_seen_q, drain_seen_q, started_sync};
       ADDR_LANE_READY: read_data = {8'd0, lane_ready};
       default:         read_data = 16'd0;
     endcase
@@ -174,11 +176,18 @@ module pss_ring_spine (
     end
   end
 
-  // live copies of the clk side
+  // live copies of the clk side: busy from the launch to the end of the drain, and started from
+  // the first beat to the end of the drain, which STATUS reads as busy
   pss_sync #(.STAGES(2)) u_busy_sync (
     .clk (ring_clk),
     .d   (busy),
     .q   (busy_sync)
+  );
+
+  pss_sync #(.STAGES(2)) u_started_sync (
+    .clk (ring_clk),
+    .d   (started),
+    .q   (started_sync)
   );
 
   for (genvar k = 0; k < 8; k++) begin : g_ready
@@ -189,8 +198,11 @@ module pss_ring_spine (
     );
   end
 
-  // start: acked at once, refused while a search is pending or running;
-  // pending holds until busy reads 1 so that the two never both read 0
+  // start: acked at once, refused while a search is pending, launched or running; pending holds
+  // until STATUS busy (started) reads 1, so that the two never both read 0 from the START to the
+  // drain, and falls only when the launched copy reads 1 as well, so that the refusal never lapses
+  // however the two synchronizers resolve; a ring reset alone clears pending, and the launched
+  // copy keeps refusing until the drain ends
   assign start_write = reg_write && in_addr == ADDR_CONTROL && in_data[0];
   assign refuse = start_write && (busy_sync || pending_q || search_len_q == 16'd0 || !clk_up);
 
@@ -202,7 +214,7 @@ module pss_ring_spine (
     end else begin
       if (start_write && !refuse)
         pending_q <= 1'b1;
-      else if (busy_sync || !clk_up)
+      else if ((started_sync && busy_sync) || !clk_up)
         pending_q <= 1'b0;
       if (start_write && !refuse)
         return_q <= RETURN_COUNT;

@@ -27,6 +27,7 @@ module pss_top (
   logic              launch_taken;
   logic [7:0]        cfg_ready;
   logic              busy;
+  logic              started;
   logic              search_start;
   logic [15:0]       last_offset;
   logic              smp_vld;
@@ -85,6 +86,7 @@ module pss_top (
     .cfg_ready    (cfg_ready),
     .drain_done   (drain_done),
     .busy         (busy),
+    .started      (started),
     .search_start (search_start),
     .last_offset  (last_offset),
     .smp_vld      (smp_vld),
@@ -368,6 +370,7 @@ module pss_top (
     .launch_len     (launch_len),
     .launch_taken   (launch_taken),
     .busy           (busy),
+    .started        (started),
     .drain_start    (drain_start),
     .drain_done     (drain_done)
   );

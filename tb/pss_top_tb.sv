@@ -723,6 +723,68 @@ module pss_top_tb;
         add_noise(lane, length, spread);
     endtask
 
+    // a search launched while no beat is offered: busy is set by the first beat, so STATUS reads
+    // pending until then, and a configuration written once busy has read 1 is for the next search
+    task automatic first_beat_wait();
+      logic [15:0] value;
+      int ids [$];
+      logic [31:0] reply;
+      int length;
+      int tries;
+      bit early;
+
+      length = 24 + FILL;
+      random_streams(length, 8);
+      add_pss(0, 7, 2, 5, 8.0, length);
+      add_pss(1, 15, 0, 11, 8.0, length);
+      set_search_len(24);
+      start_search(24, 1'b1);
+      feed_on = 1'b0;
+      while (!launched)
+        @(negedge clk);
+      wait_ring(4);
+
+      early = 1'b0;
+      for (int i = 0; i < 8 && !early; i++) begin
+        ring_read(0, SPINE_STATUS, value);
+        if (value[STATUS_BUSY] && beats_taken == 0)
+          early = 1'b1;
+        else if (!value[STATUS_PENDING])
+          fail($sformatf("STATUS %h while the launched search waits for its first beat", value));
+      end
+      if (early) begin
+        fail($sformatf("STATUS %h: busy read 1 before the first beat", value));
+      end
+      else begin
+        feed_on = 1'b1;
+        tries = 0;
+        do begin
+          ring_read(0, SPINE_STATUS, value);
+          tries++;
+        end while (!value[STATUS_BUSY] && tries < 40);
+        if (!value[STATUS_BUSY])
+          fail($sformatf("STATUS %h: busy never read 1 after the first beat", value));
+      end
+
+      // the next search's configuration, written once busy has read 1
+      for (int lane = 0; lane < 8; lane++)
+        ids.push_back(ring_post(ring_frame(1'b1, lane_hop(lane), LANE_CONFIG, 16'(reg_config[lane] ^ 2'd3))));
+      foreach (ids[i])
+        ring_wait(ids[i], reply);
+      feed_on = 1'b1;
+      wait_search_end(24);
+      check_entries(24, "search launched before its first beat");
+      expect_peak(0, 7, 2, 5, 0);
+      expect_peak(1, 15, 0, 11, 0);
+      finish_status(1'b0);
+
+      // the configuration applies from the next search
+      length = 16 + FILL;
+      random_streams(length, 8);
+      run_search(16, "search after the configuration");
+      finish_status(1'b0);
+    endtask
+
     // sample gaps and candidate backpressure
     task automatic test_stalls();
       logic [15:0] value;
@@ -1394,6 +1456,7 @@ module pss_top_tb;
 
       power_on();
       wait_lanes_ready(60);
+      first_beat_wait();
 
       write_configs(1'b1);
       wait_lanes_ready(60);
