@@ -69,10 +69,10 @@ module pss_ingress (
         busy_q <= 1'b1;
       else if (drain_done)
         busy_q <= 1'b0;
-      if (smp_first)
-        started_q <= 1'b1;
-      else if (drain_done)
+      if (drain_done)
         started_q <= 1'b0;
+      else if (smp_first)
+        started_q <= 1'b1;
     end
   end
 
