@@ -371,15 +371,18 @@ bad-check-spares-b1:
 endif
 
 # the floorplan and scan check of the lane, on its placed database with tighter targets: a
-# 500-flop chain limit and 50% placed utilization must both fail
+# 500-flop chain limit, 50% placed utilization and an aspect band of 1.45 to 1.6, which the
+# lane's 1.400 is outside, must each fail
 bad-check-floorplan:
 	@rm -rf $(CHECKS)/bad/floorplan; mkdir -p $(CHECKS)/bad/floorplan/reports
 	cp $(PLACED).odb $(CHECKS)/bad/floorplan/
 	@if env FLOW_BUILD=$(CHECKS)/bad/floorplan FLOW_SCAN_MAX_LENGTH=500 FLOW_MAX_UTILIZATION=50 \
+	  FLOW_ASPECT_BAND="1.45 1.6" \
 	  $(LAYOUT) $(CHECK_FLOORPLAN_TCL) >$(CHECKS)/bad/floorplan/run.log 2>&1; then \
 	  echo "bad-check-floorplan: the tighter targets passed"; exit 1; fi
 	@grep -q "^FAIL utilization, placed" $(CHECKS)/bad/floorplan/reports/3_7_check_floorplan.rpt
 	@grep -q "^FAIL scan chains" $(CHECKS)/bad/floorplan/reports/3_7_check_floorplan.rpt
+	@grep -q "^FAIL outline .*aspect 1.400 outside 1.45 to 1.6" $(CHECKS)/bad/floorplan/reports/3_7_check_floorplan.rpt
 	@echo "bad-check-floorplan: failed as it should"
 
 # the top's floorplan check with a 10 um channel limit must fail on the 11.88 um channels

@@ -29,11 +29,14 @@ set rows [expr {[$core dy] / double($site_height)}]
 set width [microns [$core dx]]
 set height [microns [$core dy]]
 set aspect [expr {$width / $height}]
-set text [format "core %.3f x %.3f um, %g rows, aspect %.2f" $width $height $rows $aspect]
-if {$aspect < 1.4 || $aspect > 1.6} {
-  append text " (outside 1.4 to 1.6)"
+set text [format "core %.3f x %.3f um, %g rows, aspect %.3f" $width $height $rows $aspect]
+set problems [expr {$rows == $::env(FLOW_CORE_ROWS) ? {} : [list "$rows rows"]}]
+# the specification's band for the width over the height, its ends included (to 0.001)
+lassign [expr {[info exists ::env(FLOW_ASPECT_BAND)] ? $::env(FLOW_ASPECT_BAND) : {1.4 1.6}}] aspect_low aspect_high
+if {$aspect < $aspect_low - 0.0005 || $aspect > $aspect_high + 0.0005} {
+  lappend problems [format "aspect %.3f outside %g to %g (core %.3f x %.3f um)" $aspect $aspect_low $aspect_high $width $height]
 }
-result outline [expr {$rows == $::env(FLOW_CORE_ROWS) ? {} : [list "$rows rows"]}] $text
+result outline $problems $text
 
 # utilization
 set cells 0.0
