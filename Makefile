@@ -69,8 +69,13 @@ SDC_FILES := $(wildcard $(SDC_DIR)/$(LEVEL)_*.sdc)
 
 # synthesis
 # (the 1.25 GHz grade and revision B read the patched copy that `make eco-src` writes, revision
-# B1 the copy that `make b1-src` writes and revision C the one that `make c-src` writes)
+# B's base layout (REVB_BASE=1) the copy that `make revb-base-src` writes, revision B1 the copy
+# that `make b1-src` writes and revision C the one that `make c-src` writes)
+REVB_BASE ?=
 RTL_ROOT := $(if $(filter fast,$(GRADE))$(filter b,$(REVISION)),build/eco/src/)
+ifeq ($(REVISION):$(REVB_BASE),b:1)
+RTL_ROOT := build/revb/src/
+endif
 ifneq ($(filter b1 c,$(REVISION)),)
 RTL_ROOT := build/$(REVISION)/src/
 endif
@@ -128,7 +133,7 @@ export FLOW_PLACED_STAGE ?= 3_4_spares
 STAGE_TCL := flow/common.tcl $(SDC_FILES)
 SYNTH_NETLIST := $(BUILD)/1_synth.v
 
--include $(wildcard flow/*.mk eco/*.mk b1/*.mk c/*.mk)
+-include $(wildcard flow/*.mk eco/*.mk revb/*.mk b1/*.mk c/*.mk tests/busy/*.mk)
 
 PLACED := $(BUILD)/$(FLOW_PLACED_STAGE)
 

@@ -301,8 +301,13 @@ define spares_part
 @$(call run_part,env $(4) SPARES_LEVEL=$(1) SPARES_DB=$(2) SPARES_OUT=$(3) $(LAYOUT) checks/spares.tcl,$(3)/spares-$(1).txt)
 endef
 
+# a top that a metal-only change made from its spares is checked with its list of every spare
+# taken, as revision B1 is (below)
+SPARES_TOP_CHANGE ?=
+
 $(CHECKS)/spares/%/spares.rpt: checks-always
-	$(call spares_part,$*,$(if $(filter pss_top,$*),$(SPARES_TOP_DB),$(SPARES_LANE_DB)),$(@D))
+	$(call spares_part,$*,$(if $(filter pss_top,$*),$(SPARES_TOP_DB),$(SPARES_LANE_DB)),$(@D),\
+	  $(if $(and $(filter pss_top,$*),$(SPARES_TOP_CHANGE)),SPARES_CHANGE=$(SPARES_TOP_CHANGE)))
 
 check-spares:
 	@rm -rf $(CHECKS)/spares
@@ -325,8 +330,9 @@ bad-check-spares:
 	@grep -q 'over the bound' $(SPARES_BAD)/bound/spares-pss_lane.txt || \
 	  { echo "bad-check-spares: the 1 um bound was not the reason"; exit 1; }
 
-# Revision B1 took some of revision B's spares. Each B1 level is checked with its change's list
-# (b1_change.txt) and revision B's settings, which REVISION=b1 keeps. Ties, clocks, dont_touch and
+# Revision B1 took some of revision B's spares. Each B1 level is checked with its list of every
+# spare taken (spares_taken.txt: at the top, the mend of STATUS busy's and B1's) and revision B's
+# settings, which REVISION=b1 keeps. Ties, clocks, dont_touch and
 # the share fail on what is left, and the base's kinds and distance bounds are only reported.
 .PHONY: check-spares-b1 bad-check-spares-b1
 
@@ -337,7 +343,7 @@ SPARES_B1_BAD := $(CHECKS)/bad/spares-b1
 spares_b1_build = $(if $(filter pss_top,$(1)),$(SPARES_B1_TOP_BUILD),$(SPARES_B1_LANE_BUILD))
 
 $(SPARES_B1)/%/spares.rpt: checks-always
-	$(call spares_part,$*,$(call spares_b1_build,$*)/6_final.odb,$(@D),SPARES_CHANGE=$(call spares_b1_build,$*)/reports/b1_change.txt)
+	$(call spares_part,$*,$(call spares_b1_build,$*)/6_final.odb,$(@D),SPARES_CHANGE=$(call spares_b1_build,$*)/reports/spares_taken.txt)
 
 check-spares-b1:
 	@rm -rf $(SPARES_B1)

@@ -21,7 +21,8 @@ ifeq ($(REVISION),b1)
 
 export FLOW_ECO_START := build/$(LEVEL)_revb/6_final
 B1_ECO_TCL := flow/b1_eco.tcl flow/spare_eco.tcl
-B1_ECO_OUTPUTS = $(FINAL).odb $(FINAL).def $(FINAL).v $(FINAL).spef $(REPORTS)/b1_eco.rpt $(REPORTS)/b1_change.txt
+B1_ECO_OUTPUTS = $(FINAL).odb $(FINAL).def $(FINAL).v $(FINAL).spef $(REPORTS)/b1_eco.rpt $(REPORTS)/b1_change.txt \
+  $(REPORTS)/spares_taken.txt
 
 ifeq ($(LEVEL),pss_lane)
 b1-stages:
@@ -41,8 +42,10 @@ b1-stages:
 endif
 
 ifeq ($(LEVEL),pss_top)
+# revision B's top already took spares for the mend of STATUS busy
+export FLOW_ECO_TAKEN := build/pss_top_revb/reports/spares_taken.txt
 b1-stages:
-	@$(STAGE) 6_b1_eco $(LOGS)/6_b1_eco.log "$(FLOW_ECO_START).odb $(STAGE_TCL) $(B1_ECO_TCL)" \
+	@$(STAGE) 6_b1_eco $(LOGS)/6_b1_eco.log "$(FLOW_ECO_START).odb $(FLOW_ECO_TAKEN) $(STAGE_TCL) $(B1_ECO_TCL)" \
 	  "$(B1_ECO_OUTPUTS)" $(LAYOUT) flow/b1_eco.tcl
 	@$(STAGE) 7_gds $(LOGS)/7_gds.log "$(FINAL).def flow/gds.py $(LANE_LEF) $(LANE_GDS)" \
 	  "$(FINAL).gds" $(PYTHON_EXE) flow/gds.py $(FINAL).def $(FINAL).gds $(LEVEL)

@@ -14,6 +14,7 @@ set taken {}
 set flops {}
 set stitched {}
 set rewired {}
+set earlier [taken_before]
 global_route -start_incremental
 
 if {$level eq "pss_lane"} {
@@ -260,6 +261,7 @@ foreach line $rewired {
   puts $report $line
 }
 close $report
+write_taken $earlier
 
 save_stage 6_final
 set physical [list $::env(FLOW_TAP_CELL) {*}$::env(FLOW_FILL_CELLS)]

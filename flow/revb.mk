@@ -78,9 +78,33 @@ revb-lane-placed: revb-synth
 revb-lane: revb-lane-placed
 	@$(REVB_LANE_MAKE) views gds routed-picture
 
-# the top with revision B's lane views in all eight places
-revb-top: revb-lane
-	@$(REVB_TOP_MAKE) top-layout check-floorplan check-sources
+# The top with revision B's lane views in all eight places: the base layout of the spine as
+# released (build/pss_top_revb_base, from the copy that `make revb-base-src` writes), then the mend
+# of STATUS busy on it as a metal-only change from the spine's spares (flow/busy_eco.tcl), whose
+# synthesis (files.synth of its sign-off) is of revision B's sources
+REVB_BASE_TOP_BUILD := build/pss_top_revb_base
+REVB_BASE_TOP_MAKE = $(MAKE) --no-print-directory REVISION=b REVB_BASE=1 LEVEL=pss_top \
+  BUILD=$(REVB_BASE_TOP_BUILD) LANE_BUILD=$(REVB_LANE_BUILD)
+
+.PHONY: revb-base-top revb-busy-stages
+
+revb-base-top: revb-lane revb-base-src
+	@$(REVB_BASE_TOP_MAKE) top-layout check-floorplan check-sources
+
+revb-top: revb-base-top
+	@$(REVB_TOP_MAKE) synth revb-busy-stages
+
+ifeq ($(REVISION) $(LEVEL) $(BUILD),b pss_top $(REVB_TOP_BUILD))
+export FLOW_ECO_START := $(REVB_BASE_TOP_BUILD)/6_final
+BUSY_ECO_TCL := flow/busy_eco.tcl flow/spare_eco.tcl
+revb-busy-stages:
+	@$(STAGE) 6_busy_eco $(LOGS)/6_busy_eco.log "$(FLOW_ECO_START).odb $(STAGE_TCL) $(BUSY_ECO_TCL)" \
+	  "$(FINAL).odb $(FINAL).def $(FINAL).v $(FINAL).spef $(REPORTS)/busy_eco.rpt $(REPORTS)/busy_change.txt \
+	  $(REPORTS)/spares_taken.txt" \
+	  $(LAYOUT) flow/busy_eco.tcl
+	@$(STAGE) 7_gds $(LOGS)/7_gds.log "$(FINAL).def flow/gds.py $(LANE_LEF) $(LANE_GDS)" \
+	  "$(FINAL).gds" $(PYTHON_EXE) flow/gds.py $(FINAL).def $(FINAL).gds $(LEVEL)
+endif
 
 # the lane's constraints and taps before routing, for CI
 revb-lane-early: revb-lane-placed
@@ -91,6 +115,7 @@ revb-lane-early: revb-lane-placed
 # revision B builds and the patched sources, and the spare check
 REVB_CHECKS := build/checks_revb
 REVB_CHECK_ARGS = CHECKS=$(REVB_CHECKS) CHECK_LANE_BUILD=$(REVB_LANE_BUILD) CHECK_TOP_BUILD=$(REVB_TOP_BUILD) \
+  SPARES_TOP_CHANGE=$(REVB_TOP_BUILD)/reports/spares_taken.txt \
   XCHECK_LIST=$(REVB_CHECKS)/pss_xcheck_tb.f \
   GATE_WORKLOAD_SOURCES="$(addprefix $(ECO_SRC)/,rtl/pss_pkg.sv rtl/pss_replica_pkg.sv model/pss_model_pkg.sv \
     tb/pss_tb_pkg.sv tb/pss_lane_tb.sv)"

@@ -1,5 +1,9 @@
 # Procedures of a metal-only change: every new cell is a spare, every new connection a wire.
-# The spares are found by FLOW_SPARE_PATTERN; their inputs sit on their cluster's tie net.
+# The spares are found by FLOW_SPARE_PATTERN; their inputs sit on their cluster's tie net. New nets
+# are named with the change's prefix, ::eco_prefix (b1_ unless the change sets another).
+if {![info exists ::eco_prefix]} {
+  set ::eco_prefix b1_
+}
 
 proc plain {name} {
   string map {\\ {}} $name
@@ -161,7 +165,7 @@ proc take {role function inputs {place ""}} {
   foreach {pin letter} $pins {
     rewire [$inst findITerm $pin] [lindex $inputs [lsearch $letters $letter]]
   }
-  set output [odb::dbNet_create [ord::get_db_block] b1_$role]
+  set output [odb::dbNet_create [ord::get_db_block] $::eco_prefix$role]
   rewire [$inst findITerm Y] $output
   lappend ::taken [list $role [$inst getName] [master_of $inst] $function]
   return $output
@@ -189,7 +193,7 @@ proc take_flop {role near} {
     error "no spare flop on $clock left for $role"
   }
   dict set ::used [$best getName] $role
-  set output [odb::dbNet_create [ord::get_db_block] b1_${role}_n]
+  set output [odb::dbNet_create [ord::get_db_block] $::eco_prefix${role}_n]
   rewire [$best findITerm QN] $output
   lappend ::taken [list $role [$best getName] [master_of $best] "flop on $clock"]
   lappend ::flops $best
@@ -263,4 +267,35 @@ proc tie_low_near {place} {
     }
   }
   error "no spare tie cell"
+}
+
+# Spares that an earlier metal-only change took (the lists of every spare taken that FLOW_ECO_TAKEN
+# names) are logic now: they are marked used, so that this change takes none of them, and are
+# listed again, with what this change takes, in the level's list of every spare taken.
+proc taken_before {} {
+  set lines {}
+  if {[info exists ::env(FLOW_ECO_TAKEN)]} {
+    foreach file $::env(FLOW_ECO_TAKEN) {
+      set channel [open $file]
+      foreach line [split [string trim [read $channel]] \n] {
+        if {$line ne ""} {
+          dict set ::used [lindex [split $line \t] 1] earlier
+          lappend lines $line
+        }
+      }
+      close $channel
+    }
+  }
+  return $lines
+}
+
+proc write_taken {earlier} {
+  set record [open $::reports/spares_taken.txt w]
+  foreach line $earlier {
+    puts $record $line
+  }
+  foreach entry $::taken {
+    puts $record [join $entry \t]
+  }
+  close $record
 }

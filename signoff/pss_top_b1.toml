@@ -101,6 +101,13 @@ scheme = "synchroniser"
 from = ["u_ingress.busy_q", "u_ring_spine.cfg_ready_q", "u_ring_spine.launch_req_q", "u_ring_spine.status_req_q", "u_ring_spine.status_seen_q", "u_ring_spine.taken_q"]
 reason = "single flags, each held until the far side acknowledges it, into two-stage synchronizers"
 
+# STATUS busy: started, from the first beat to the end of the drain, read by node 0; the register
+# and its synchronizer are spare flops that the mend of STATUS busy took into function
+[[crossing]]
+scheme = "synchroniser"
+from = ["spare_c1_flop0"]
+reason = "started, a level held from the first beat to the end of the drain, into a two-stage synchronizer of spare flops (spare_c12_flop2, spare_c12_flop3) that node 0 reads as STATUS busy"
+
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring_spine.launch_len_q"]

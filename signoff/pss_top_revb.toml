@@ -1,5 +1,6 @@
 # Revision B of the top: the spine laid out from scratch at 1.125 GHz, with spare cells, around
-# revision B's lane views in all eight places, on the released outline and pins.
+# revision B's lane views in all eight places, on the released outline and pins, and the mend of
+# STATUS busy made on it from the spares by make's ECO stage.
 include = ["signoff/pss_top_revb.limits.toml", "flow/bumps.toml"]
 design = "build/eco/src/design.json"
 
@@ -8,11 +9,13 @@ synth = "build/pss_top_revb/1_synth.v"
 def = "build/pss_top_revb/6_final.def"
 gds = "build/pss_top_revb/6_final.gds"
 
-# The chip's floorplan takes revision B unchanged: ports, pins, their order and the outline are
-# those of the released top. Placement, clock tree and cells are revision B's own.
+# Revision B's base layers as released: the spine laid out from revision B's sources before the
+# mend of STATUS busy (build/pss_top_revb_base, whose DEF is the one released), and the mend made
+# from the spares in metal and vias only. Base layers (every cell and fill cell where it was), the
+# clock tree, ports, pins, pin order and outline are kept.
 [frozen]
-start = "build/pss_top/6_final.def"
-keep = ["ports", "pins", "pin_order", "outline"]
+start = "build/pss_top_revb_base/6_final.def"
+keep = ["base_layers", "clock_tree", "ports", "pins", "pin_order", "outline"]
 
 [[mode]]
 name = "func"
@@ -99,6 +102,13 @@ reason = "each domain's distributed reset, synchronized into the other domain so
 scheme = "synchroniser"
 from = ["u_ingress.busy_q", "u_ring_spine.cfg_ready_q", "u_ring_spine.launch_req_q", "u_ring_spine.status_req_q", "u_ring_spine.status_seen_q", "u_ring_spine.taken_q"]
 reason = "single flags, each held until the far side acknowledges it, into two-stage synchronizers"
+
+# STATUS busy: started, from the first beat to the end of the drain, read by node 0; the register
+# and its synchronizer are spare flops that the mend of STATUS busy took into function
+[[crossing]]
+scheme = "synchroniser"
+from = ["spare_c1_flop0"]
+reason = "started, a level held from the first beat to the end of the drain, into a two-stage synchronizer of spare flops (spare_c12_flop2, spare_c12_flop3) that node 0 reads as STATUS busy"
 
 [[crossing]]
 scheme = "qualified"

@@ -101,6 +101,12 @@ scheme = "synchroniser"
 from = ["u_ingress.busy_q", "u_ring_spine.cfg_ready_q", "u_ring_spine.launch_req_q", "u_ring_spine.status_req_q", "u_ring_spine.status_seen_q", "u_ring_spine.taken_q"]
 reason = "single flags, each held until the far side acknowledges it, into two-stage synchronizers"
 
+# STATUS busy: started, from the first beat to the end of the drain, read by node 0
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ingress.started_q"]
+reason = "a level held from the first beat to the end of the drain, into a two-stage synchronizer (u_ring_spine.u_started_sync) that node 0 reads as STATUS busy"
+
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring_spine.launch_len_q"]
