@@ -12,10 +12,12 @@ read_constraints
 set_propagated_clock [all_clocks]
 read_spef $build/6_final.spef
 
-# the worst setup and hold path through the output of every cell that the change took
-set record [open $reports/b1_paths_$corner.txt w]
+# the worst setup and hold path through the output of every cell that the change took; the change
+# is revision B1's unless REPORT_CHANGE names another (its list is reports/NAME_change.txt)
+set change_name [expr {[info exists ::env(REPORT_CHANGE)] ? $::env(REPORT_CHANGE) : "b1"}]
+set record [open $reports/${change_name}_paths_$corner.txt w]
 puts $record [format "%-20s %-18s %-20s %9s %9s  %s" role cell master setup_ps hold_ps "worst ends (setup; hold)"]
-set change [open $reports/b1_change.txt]
+set change [open $reports/${change_name}_change.txt]
 foreach line [split [string trim [read $change]] \n] {
   lassign [split $line \t] role name master
   set checks [list $role -through [get_pins $name/Y]]

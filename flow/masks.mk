@@ -42,3 +42,15 @@ bad-b1-masks:
 	$(call mask_bad,lane,--cell pss_lane $(MASKS_RELEASE_LANE) $(MASKS_BASE_LANE),lane)
 	$(call mask_bad,top level,--cell pss_top --without pss_lane $(MASKS_RELEASE_TOP) $(MASKS_BASE_TOP),top)
 	@echo "bad-b1-masks: failed as it should, on the base layers of the lane and the top level"
+
+# The mend of STATUS busy on revision B, against revision B's base layout as released: only metal
+# and via layers may differ, in the top level and in the chip (the lane is not changed).
+.PHONY: revb-busy-masks
+revb-busy-masks: MASKS_REPORT := build/pss_top_revb/reports/busy_masks.txt
+revb-busy-masks:
+	@mkdir -p $(dir $(MASKS_REPORT)); rm -f $(MASKS_REPORT)
+	@failed=0; \
+	$(call mask_compare,--name 'top level' --cell pss_top --without pss_lane build/pss_top_revb_base/6_final.gds build/pss_top_revb/6_final.gds); \
+	$(call mask_compare,--name chip --cell pss_top build/pss_top_revb_base/6_final.gds build/pss_top_revb/6_final.gds); \
+	if [ $$failed = 0 ]; then echo "PASS revb-busy-masks: metal and via layers only, in the top level and the chip"; \
+	else echo "FAIL revb-busy-masks: see $(MASKS_REPORT)"; fi | tee -a $(MASKS_REPORT); exit $$failed

@@ -111,6 +111,22 @@ revb-lane-early: revb-lane-placed
 	signoff run signoff/pss_lane_revb.toml --early $(REVB_LANE_BUILD)/3_4_spares.def \
 	  --out build/signoff/pss_lane_revb.early -j $(THREADS)
 
+# the setup and hold slack of every path through a cell that the mend of STATUS busy took, at SS
+# and at FF, in the top's reports folder (flow/b1_report.tcl)
+.PHONY: revb-busy-report revb-busy-report-level
+
+revb-busy-report:
+	@$(REVB_TOP_MAKE) revb-busy-report-level
+
+revb-busy-report-level:
+	@$(STAGE) 8_busy_paths_ss $(LOGS)/8_busy_paths_ss.log "$(FINAL).odb $(FINAL).spef $(REPORTS)/busy_change.txt \
+	  flow/common.tcl flow/b1_report.tcl $(FLOW_SDC)" "$(REPORTS)/busy_paths_ss.txt" \
+	  env REPORT_CORNER=ss REPORT_CHANGE=busy $(LAYOUT) flow/b1_report.tcl
+	@$(STAGE) 8_busy_paths_ff $(LOGS)/8_busy_paths_ff.log "$(FINAL).odb $(FINAL).spef $(REPORTS)/busy_change.txt \
+	  flow/common.tcl flow/b1_report.tcl $(FLOW_SDC)" "$(REPORTS)/busy_paths_ff.txt" \
+	  env REPORT_CORNER=ff REPORT_CHANGE=busy $(LAYOUT) flow/b1_report.tcl
+	@cat $(REPORTS)/busy_paths_ss.txt $(REPORTS)/busy_paths_ff.txt
+
 # every own check on revision B, in build/checks_revb: the same checks as release 1.0's on the
 # revision B builds and the patched sources, and the spare check
 REVB_CHECKS := build/checks_revb
