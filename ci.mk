@@ -46,8 +46,9 @@ early-all:
 	$(MAKE) synth LEVEL=pss_top
 	signoff run signoff/pss_top.toml --early build/pss_top/1_synth.v --out $(SIGNOFF_OUT)/pss_top.early -j $(THREADS)
 
-ci: replica-check model-check docs-check bench mutants ci-flow equivalence early-all eco-bench eco-bench-frozen \
-  fast-sdc fast-lane-early revb-lane-early revb-lane-spares b1-ci revc-lane-early revc-lane-spares c-ci
+ci: replica-check model-check docs-check bench mutants ci-flow bad-check-floorplan equivalence early-all eco-bench \
+  eco-bench-frozen fast-sdc fast-lane-early revb-lane-early revb-lane-spares b1-ci revc-lane-early revc-lane-spares c-ci \
+  busy-bench
 
 # revision B's lane through placement, with its spares checked on the placed database, where the
 # spare flops are not yet marked do-not-touch

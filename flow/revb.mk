@@ -127,6 +127,20 @@ revb-busy-report-level:
 	  env REPORT_CORNER=ff REPORT_CHANGE=busy $(LAYOUT) flow/b1_report.tcl
 	@cat $(REPORTS)/busy_paths_ss.txt $(REPORTS)/busy_paths_ff.txt
 
+# a picture of revision B's routed top from its GDS, signal metals shown and the spares that the
+# mend of STATUS busy took framed, in its reports folder
+.PHONY: revb-busy-picture revb-busy-picture-level
+
+revb-busy-picture:
+	@$(REVB_TOP_MAKE) revb-busy-picture-level
+
+revb-busy-picture-level:
+	@$(STAGE) 8_busy_picture $(LOGS)/8_busy_picture.log \
+	  "$(FINAL).gds $(FINAL).def $(REPORTS)/busy_change.txt scripts/used_spares_picture.py" \
+	  "$(REPORTS)/$(LEVEL)_busy_routed.png" $(PYTHON_EXE) scripts/used_spares_picture.py $(FINAL).gds $(FINAL).def \
+	  $(REPORTS)/busy_change.txt $(REPORTS)/$(LEVEL)_busy_routed.png $(addprefix --lef ,$(FLOW_LEFS)) \
+	  --width 1000 --layers 20 30 40 50 60 70 --frame 4
+
 # every own check on revision B, in build/checks_revb: the same checks as release 1.0's on the
 # revision B builds and the patched sources, and the spare check
 REVB_CHECKS := build/checks_revb
