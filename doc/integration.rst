@@ -14,8 +14,9 @@ Clocks and resets
 
 ``clk`` runs at 1.125 GHz and ``ring_clk`` at 50 MHz, asynchronous to each other. In the shift
 mode the tester drives both ports at 10 ns. The block has no clock outputs and no generated
-clocks. Its clock trees add a mean insertion delay of 437 ps on ``clk`` and 292 ps on ``ring_clk``
-at SS, and 226 ps and 161 ps at FF, from the port to the registers (``make check-clock-report``).
+clocks. Its clock trees add a mean insertion delay of 446 ps on ``clk`` and 271 ps on ``ring_clk``
+at SS, and 233 ps and 150 ps at FF, from the port to the registers (``make check-clock-report``,
+run r25).
 The block's Liberty views include these delays in their arcs.
 
 .. list-table::
@@ -39,7 +40,8 @@ The block's Liberty views include these delays in their arcs.
      - 27 ps, 8 ps
 
 ``rst_n`` and ``ring_rst_n`` are asynchronous and active low. Each must be held low for at least
-80 ns, which is four ``ring_clk`` periods, whether one reset or both are asserted, and both clocks
+four ``ring_clk`` periods and 90 ``clk`` periods, whichever is longer (80 ns at the rated clocks),
+whether one reset or both are asserted, and both clocks
 must run during that time because every flop in the block has a synchronous reset. The two can be
 released in either order. Each domain can be reset alone, with the effects listed in the
 specification, section Resets. After ``ring_rst_n`` rises, the ring accepts frames from the fourth
@@ -492,8 +494,10 @@ RTL with the late change, synthesized and laid out from scratch.
 
 Nothing changes at the pins or the outline. The outlines, every pin's position, layer and order,
 the power straps and their feed points, the clocks, resets, modes, port budgets and scan chains are
-release 1.0's, and the sign-off's frozen check holds ports, pins, pin order and outline to release
-1.0's layouts at both levels. The lane's insertion delay, which the top balances each lane's clock
+release 1.0's. The lane's sign-off holds its ports, pins, pin order and outline to release 1.0's
+lane; the top's holds base layers, clock tree, ports, pins, pin order and outline to revision B's
+base layout as released (build/pss_top_revb_base, whose DEF has the released checksum), which
+kept release 1.0's ports, pins, pin order and outline (r16). The lane's insertion delay, which the top balances each lane's clock
 pin against, is given by the lane's timing views as before.
 
 What differs inside:
@@ -638,6 +642,26 @@ clock.
 
 ``make handoff`` writes C's views as the variant ``revc`` (build/handoff/revc), with the same 29
 files as the other variants.
+
+STATUS busy
+===========
+
+Node 0's STATUS busy (bit 0) is set by the first beat of a search. The tops of releases 1.0 to
+1.3 set it at the launch, so with them a configuration written once busy has read 1 can join a
+search whose first beat comes late. Every variant's top in this tree sets it by the first beat
+(run r25): the ingress keeps the launched flag and a second one, started, from the first beat to
+the end of the drain; node 0 reads started as busy, pending reads 1 until then, and the launched
+flag refuses every START until the drain ends, after a ring reset alone too. Software that
+follows the interface specification's sequence needs no change.
+
+- Release 1.0, the late change, the 1.25 GHz grade and revision C are laid out again from their
+  RTL; their pins, outlines and budgets are unchanged, and the frozen checks of the grade and of
+  revisions B and C hold them.
+- Revision B keeps its released base layers: its top takes the mend as a metal-only change from
+  ten spares of the spine (the specification, section STATUS busy in revision B), and only V1 to
+  M7 change, lowest metal M2 (``make revb-busy-masks``). Revision B1 is made on that top, so its
+  masks against revision B's released ones are B1's and the mend's.
+- The lanes are not changed, and their hand-off files equal their earlier builds.
 
 Open items
 ==========

@@ -185,6 +185,8 @@ Requests that meet
      - outcome
    * - START while a search or its drain runs, or while a START is pending
      - acknowledged and refused, STATUS bit 3 set, the running search unchanged
+   * - START after a ring reset alone between a launch and its first beat
+     - acknowledged and refused, STATUS bit 3 set; the launched search runs with its own length
    * - START while SEARCH_LEN is 0
      - acknowledged and refused, STATUS bit 3 set
    * - START while node 0 sees ``clk`` in reset

@@ -365,6 +365,13 @@ A START is refused while a search is launched or pending, while SEARCH_LEN is 0,
 sees the ``clk`` domain in reset. A refused START is acknowledged, sets STATUS bit 3 and has no
 other effect. A START that has not been launched when either reset is asserted is cancelled.
 
+``pss_ingress`` keeps two flags of the search: launched (``busy_q``), from the launch to the end
+of the drain, and started (``started_q``), from the first beat to the end of the drain. Node 0
+reads each through its own ``pss_sync``: started is STATUS busy, and launched refuses a START. A
+launched search therefore refuses every START until its drain ends, also when a ring reset alone
+has cleared pending before its first beat. Pending falls only once node 0 reads both flags as 1,
+so that its refusal never lapses however the two synchronizers resolve.
+
 
 Register ring
 =============
@@ -505,10 +512,14 @@ Node 0 registers
      - pending
      - RO
      - a START is accepted
-     - busy reads 1, or the START is cancelled
+     - busy reads 1, or a reset of either domain
 
-Bits 15:5 read 0. Busy and pending are live copies of the ``clk`` state. Unless a reset
-intervenes, they never both read 0 between the acceptance of a START and the end of its drain.
+Bits 15:5 read 0. Busy is a live copy of the ``clk`` state. Pending is kept by node 0 and falls
+one ``ring_clk`` cycle after busy reads 1 (two when the synchronizer of the launched flag resolves
+late), so one read can show both. Unless a reset intervenes, they never both read 0 between the
+acceptance of a START and the end of its drain. After a ring reset alone in a launched search
+that has had no beat, both read 0 until the first beat, and the search still refuses every START
+until its drain ends (section Search sequence).
 Because busy is set only by the first beat, which carries ``smp_first`` to the lanes, a
 configuration write sent after busy has read 1 always applies to the next search.
 
@@ -576,15 +587,17 @@ flight. It falls within 16 ``clk`` cycles of the ``ring_clk`` edge at which a wr
 CONFIG, which is well before the START frame behind that write can reach the return stage. A
 write of the value already held may leave it high. After a reset of either domain, or of both,
 the handshake runs again and ``cfg_ready`` stays low until the pending copy equals the ring
-register.
+register. It is high again at most 12 ``ring_clk`` cycles after the last CONFIG write reaches the
+lane, or after the later of the resets ends.
 
 Status flags (the lane's overrun, and drain and done of node 0) are set on the ``clk`` side and
 sent to the ``ring_clk`` side by a request and acknowledge handshake. Each flag stays set on the
 ``clk`` side until its transfer is acknowledged, and the ring side then sets its sticky bit. A
 flag is visible to a ring read within 12 ``ring_clk`` cycles of its event. A W1C write and a new
-set in the same ``ring_clk`` cycle leave the bit set. The live bits (busy, pending, ``cfg_ready``
-and LANE_READY) pass through ``pss_sync`` and lag the ``clk`` state by at most 3 ``ring_clk``
-cycles.
+set in the same ``ring_clk`` cycle leave the bit set. The live bits (busy, the lane's
+``cfg_ready`` and LANE_READY) pass through ``pss_sync``. Each reads its new value at most one
+``clk`` cycle and 3 ``ring_clk`` cycles after the change that it follows: for busy, the port
+transfer of the first beat and of the drain's last entry; for LANE_READY, a lane's ``cfg_ready``.
 
 
 Resets
@@ -642,9 +655,9 @@ registers are cleared.
 When both are asserted, both columns apply, which is the state after power-up. The two may be
 released in either order.
 
-Each reset port must be held low for at least 80 ns (four ``ring_clk`` periods, 90 ``clk``
-cycles), whether one reset or both are asserted. The length is set by the crossing into the
-slower clock. A reset reaches the ``ring_clk`` side of a crossing after up to three ``ring_clk``
+Each reset port must be held low for at least four ``ring_clk`` periods and 90 ``clk`` periods,
+whichever is longer (80 ns at the rated clocks), whether one reset or both are asserted. The
+length is set by the crossing into the slower clock. A reset reaches the ``ring_clk`` side of a crossing after up to three ``ring_clk``
 edges (two synchronizer stages and one edge that may resolve late), and one more edge puts it
 into the register that holds that side's half of the handshake idle. With four periods, that side
 has seen the reset before the other side can leave it. The ``clk`` path takes at most seven rising
@@ -652,7 +665,11 @@ edges (two synchronizer stages and one late edge, the distribution register, the
 its input register, and the clock gates' latch cycle, which opens the gates one cycle before the
 gated registers are cleared), well inside 90 cycles.
 
-While the logic behind a port is in reset, the port accepts nothing. ``s_ready`` is low during
+While the logic behind a port is in reset, the port accepts nothing. A reset acts on the top's
+ports and node 0 at the fourth rising edge of its own clock after the pin falls, or the fifth
+when the first synchronizer stage resolves late. Until then the ports work as before, what they
+transfer counts, and a START whose launch has crossed into ``clk`` is launched and runs.
+``s_ready`` is low during
 and after a ``clk`` reset until a search is launched, and ``c_valid`` is low during a ``clk``
 reset. ``ring_o`` is 0 during a ring reset, and frames captured from ``ring_i`` at the first three
 rising ``ring_clk`` edges after ``ring_rst_n`` rises are dropped. Frames are accepted from the
@@ -890,6 +907,42 @@ must be at least 2% of each level's standard cells.
    * - farthest cell from a gate kind, a ``clk`` flop, a ``ring_clk`` flop
      - 23.2, 23.1, 16.5 um
      - 26.4, 25.1, 39.0 um
+
+STATUS busy in revision B
+-------------------------
+
+Revision B's base layers are released, and revision B1 is a metal-only change on them, so
+revision B takes the flags of section Search sequence (started, its synchronizer, the STATUS read
+and pending's hold) as a metal-only change from the spine's spares. Its top is laid out from
+revision B's sources with the spine as released (``revb/base.patch``; the layout's DEF and GDS
+are the released ones), and ``flow/busy_eco.tcl`` then makes the change on the routed database,
+as ``flow/b1_eco.tcl`` does for B1: it finds the launched register's next-state AO32, the fan-out's
+first-beat AND2, node 0's read term of STATUS bit 0 and pending's hold AND3 by query, checks their
+structure, and stops with the cause if a cell is not what it expects.
+
+.. list-table::
+   :header-rows: 1
+
+   * - logic
+     - spares
+     - placed beside
+   * - started on ``clk``: rst_n, not drain_done, and the first beat or started
+     - 1 ``clk`` flop, an inverter, an OR2 and an AND3
+     - the launched register (cluster 1, at the spine's west end)
+   * - its synchronizer on ``ring_clk``, each stage behind an inverter on the QN before it
+     - 2 ``ring_clk`` flops, 2 inverters
+     - the launched flag's synchronizer (cluster 12)
+   * - STATUS bit 0 and pending's hold
+     - an inverter into both inputs of the read term that took the synchronized busy; an OR2 of
+       both synchronizers' QN into the hold term
+     - node 0
+
+Each flop joins a scan chain of its own clock, 23 nets are routed again, and no hold buffer is
+needed: every path through a taken cell has at least +656 ps of setup slack at SS and +22.1 ps of
+hold slack at FF (a scan hop; ``make revb-busy-report``). Only V1 to M7 change in the top level and
+in the chip, lowest metal M2 (``make revb-busy-masks``). Revision B1's change marks these spares
+as taken, and the spare checks of both revisions read the list of every spare taken. Release 1.0,
+the 1.25 GHz grade and revision C take the same logic from their RTL.
 
 
 Power
