@@ -44,6 +44,9 @@ endif
 ifeq ($(LEVEL),pss_top)
 # revision B's top already took spares for the mend of STATUS busy
 export FLOW_ECO_TAKEN := build/pss_top_revb/reports/spares_taken.txt
+# inputs on ring_clk under 18 ps of hold at FF here are padded, since the flat reference is 10 to
+# 11 ps earlier, which leaves them 8 ps timed flat
+export FLOW_RING_HOLD_MARGIN := 18
 b1-stages:
 	@$(STAGE) 6_b1_eco $(LOGS)/6_b1_eco.log "$(FLOW_ECO_START).odb $(FLOW_ECO_TAKEN) $(STAGE_TCL) $(B1_ECO_TCL)" \
 	  "$(B1_ECO_OUTPUTS)" $(LAYOUT) flow/b1_eco.tcl

@@ -241,6 +241,37 @@ if {[dict size $padded] > 0} {
   }
   reroute
 }
+# The hold at FF of the inputs timed against ring_clk (the ring and the ring_clk scan chain's
+# input). Timed flat, the ring_clk reference of the port budgets is taken from every register of
+# the chip, lanes included, and on B1 it falls 10 to 11 ps earlier than in this view (run r25),
+# where those inputs have 6.7 ps and more. Each such input whose hold slack here is under
+# FLOW_RING_HOLD_MARGIN gets a spare buffer in front of its register, and the nets are routed
+# again.
+if {[info exists ::env(FLOW_RING_HOLD_MARGIN)]} {
+  set ring_margin $::env(FLOW_RING_HOLD_MARGIN)
+  set ring_padded {}
+  foreach port [get_ports {ring_i[*] scan_in[7]}] {
+    foreach path [find_timing_paths -from $port -path_delay min -sort_by_slack -group_path_count 1] {
+      set end [get_property $path endpoint]
+      set slack [get_property $path slack]
+      if {$slack < $ring_margin && ![get_property $end is_port]} {
+        dict set ring_padded [get_full_name $end] $slack
+      }
+    }
+  }
+  if {[dict size $ring_padded] > 0} {
+    global_route -start_incremental
+    foreach end [lsort [dict keys $ring_padded]] {
+      regexp {^(.*)/([^/]+)$} $end all name pin
+      set end_inst [$block findInst $name]
+      set end_iterm [$end_inst findITerm $pin]
+      set padded_net [take ring_hold[llength $taken] hold [list [$end_iterm getNet]] [centre $end_inst]]
+      rewire $end_iterm $padded_net
+      lappend rewired "ring_clk input hold buffer before $end ([format %.1f [dict get $ring_padded $end]] ps at FF)"
+    }
+    reroute
+  }
+}
 set antennas [check_antennas -report_file $reports/b1_antennas.rpt]
 
 # the change as made
