@@ -938,7 +938,7 @@ structure, and stops with the cause if a cell is not what it expects.
      - node 0
 
 Each flop joins a scan chain of its own clock, 23 nets are routed again, and no hold buffer is
-needed: every path through a taken cell has at least +656 ps of setup slack at SS and +22.1 ps of
+needed: every path through a taken cell has at least +444 ps of setup slack at SS and +22.1 ps of
 hold slack at FF (a scan hop; ``make revb-busy-report``). Only V1 to M7 change in the top level and
 in the chip, lowest metal M2 (``make revb-busy-masks``). Revision B1's change marks these spares
 as taken, and the spare checks of both revisions read the list of every spare taken. Release 1.0,
@@ -1053,6 +1053,10 @@ stops with the cause if a cell is not what it expects or no spare of a kind is l
    * - node 0 VERSION 0x0101
      - 1 AO32
      - node 0's frame register
+   * - hold of the inputs on ``ring_clk`` (``ring_i`` and ``scan_in[7]``)
+     - a buffer in front of each register whose hold at FF is under 18 ps in the layout tool's
+       view: 33 on the mended revision B
+     - the nearest free buffer
 
 The gates sit where the timing report shows the slack. The active ``mute`` carries the lane's
 ``clk`` reset, whose buffer tree reaches it about 0.7 ns after the clock at SS, so it cannot gate
@@ -1061,7 +1065,11 @@ the inputs of the newest tap registers instead, after the adders, which is the s
 sample gives zero sums. The zero-metric test reads the metric at the collectors' best registers,
 where it is ready earliest, and keeps its x1 gates beside them, so that only two buffered nets a
 list cross the 160 um to the peak list. Each flop taken from the spares joins a scan chain of its
-own clock beside it. The figures are in the run record of revision B1's change.
+own clock beside it. Timed flat, the ``ring_clk`` reference of the port budgets is taken from
+every register of the chip, and on B1 it falls 10 to 11 ps earlier than in the layout tool's view
+of the top, where the ring inputs have 6.7 ps of hold and more: unpadded, five of them missed hold
+at FF by up to 3.6 ps (run r25). The figures are in the run records of revision B1's change (r20)
+and of the mend of STATUS busy (r25).
 
 On revision B1, ``make check-spares-b1`` judges the spares that the change left: ties, clocks
 and do-not-touch on every one of them, and a share of at least 2% of each level's cells, must
@@ -1069,7 +1077,7 @@ hold, and a spare tie may also hold an input of the change's own logic low. The 
 the largest distance of each kind are the next change's budget. The distance bounds of section
 Spare cells are revision B's, and the change has used them up where the nearest spares went:
 
-.. list-table:: Spares after revision B1 (run r20)
+.. list-table:: Spares after revision B1 (lane: run r20; top, with the mend of STATUS busy: run r25)
    :header-rows: 1
 
    * - figure
@@ -1077,19 +1085,21 @@ Spare cells are revision B's, and the change has used them up where the nearest 
      - top
    * - taken
      - 31: 2 ``ring_clk`` flops, 2 ``clk`` flops, 27 gates
-     - 29 gates
+     - 72: 62 gates by B1 (33 of them hold buffers on ``ring_clk`` inputs), 10 by the mend (a
+       ``clk`` flop, 2 ``ring_clk`` flops, 7 gates)
    * - left, share of the level's cells
      - 511, 2.63%
-     - 1,052, 4.64%
+     - 1,009, 4.45%
    * - ``clk`` flops left, farthest cell
      - 38, 23.1 um
-     - 78, 25.1 um
+     - 77, 25.1 um
    * - ``ring_clk`` flops left
      - none
-     - 28, 39.0 um from the farthest ``ring_clk`` register
+     - 26, 53.7 um from the farthest ``ring_clk`` register
    * - kinds now farther than the bound (26 um lane, 30 um top)
      - AO32x1 60.1, INVx1 35.2, AND2x2 34.6, AO21x1 34.3, AND3x1 29.9, INVx2 29.3, AO22x1 29.2 um
-     - AND3x1 92.4, AO32x1 92.1, BUFx4 68.8, OR2x2 47.1, AOI21x1 46.6 um
+     - BUFx2 279.1, AND3x1 92.4, AO32x1 92.1, BUFx4 68.8, OR2x2 68.0, ``ring_clk`` flops 53.7,
+       AOI21x1 46.6, INVx2 41.8, INVx1 41.4 um
 
 A later change on the lane's ring side therefore needs a new base. ``make b1-masks`` compares
 the GDS of each level and of the chip with revision B's: B1 differs in V1 to M6 in the lane and
