@@ -247,6 +247,13 @@ if {[dict size $padded] > 0} {
 # where those inputs have 6.7 ps and more. Each such input whose hold slack here is under
 # FLOW_RING_HOLD_MARGIN gets a spare buffer in front of its register, and the nets are routed
 # again.
+# Any non-inverting spare gate with its inputs joined serves as the delay, so that the nearest
+# spare is taken: a far buffer's wires broke the slew limit.
+dict set ::spare_forms pad {
+  BUFx2_ASAP7_75t_R {A a} AND2x2_ASAP7_75t_R {A a B a} OR2x2_ASAP7_75t_R {A a B a}
+  AO21x1_ASAP7_75t_R {A1 a A2 a B a} AO22x1_ASAP7_75t_R {A1 a A2 a B1 a B2 a} AND3x1_ASAP7_75t_R {A a B a C a}
+  OR3x1_ASAP7_75t_R {A a B a C a} BUFx4_ASAP7_75t_R {A a}
+}
 if {[info exists ::env(FLOW_RING_HOLD_MARGIN)]} {
   set ring_margin $::env(FLOW_RING_HOLD_MARGIN)
   set ring_padded {}
@@ -265,7 +272,7 @@ if {[info exists ::env(FLOW_RING_HOLD_MARGIN)]} {
       regexp {^(.*)/([^/]+)$} $end all name pin
       set end_inst [$block findInst $name]
       set end_iterm [$end_inst findITerm $pin]
-      set padded_net [take ring_hold[llength $taken] hold [list [$end_iterm getNet]] [centre $end_inst]]
+      set padded_net [take ring_hold[llength $taken] pad [list [$end_iterm getNet]] [centre $end_inst]]
       rewire $end_iterm $padded_net
       lappend rewired "ring_clk input hold buffer before $end ([format %.1f [dict get $ring_padded $end]] ps at FF)"
     }
