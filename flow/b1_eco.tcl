@@ -248,7 +248,9 @@ if {[dict size $padded] > 0} {
 # FLOW_RING_HOLD_MARGIN gets a spare buffer in front of its register, and the nets are routed
 # again.
 # Any non-inverting spare gate with its inputs joined serves as the delay, so that the nearest
-# spare is taken: a far buffer's wires broke the slew limit.
+# spare is taken: a far buffer's wires broke the slew limit. A scan input (SI) takes a buffer, so
+# that the chain runs through buffers and inverters alone, and goes first, so that it takes the
+# nearest one.
 dict set ::spare_forms pad {
   BUFx2_ASAP7_75t_R {A a} AND2x2_ASAP7_75t_R {A a B a} OR2x2_ASAP7_75t_R {A a B a}
   AO21x1_ASAP7_75t_R {A1 a A2 a B a} AO22x1_ASAP7_75t_R {A1 a A2 a B1 a B2 a} AND3x1_ASAP7_75t_R {A a B a C a}
@@ -268,11 +270,14 @@ if {[info exists ::env(FLOW_RING_HOLD_MARGIN)]} {
   }
   if {[dict size $ring_padded] > 0} {
     global_route -start_incremental
-    foreach end [lsort [dict keys $ring_padded]] {
+    set ends [lsort [dict keys $ring_padded]]
+    set ends [concat [lsearch -all -inline $ends */SI] [lsearch -all -inline -not $ends */SI]]
+    foreach end $ends {
       regexp {^(.*)/([^/]+)$} $end all name pin
       set end_inst [$block findInst $name]
       set end_iterm [$end_inst findITerm $pin]
-      set padded_net [take ring_hold[llength $taken] pad [list [$end_iterm getNet]] [centre $end_inst]]
+      set form [expr {$pin eq "SI" ? "hold" : "pad"}]
+      set padded_net [take ring_hold[llength $taken] $form [list [$end_iterm getNet]] [centre $end_inst]]
       rewire $end_iterm $padded_net
       lappend rewired "ring_clk input hold buffer before $end ([format %.1f [dict get $ring_padded $end]] ps at FF)"
     }
