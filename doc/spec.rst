@@ -1054,9 +1054,10 @@ stops with the cause if a cell is not what it expects or no spare of a kind is l
      - 1 AO32
      - node 0's frame register
    * - hold of the inputs on ``ring_clk`` (``ring_i`` and ``scan_in[7]``)
-     - a buffer in front of each register whose hold at FF is under 18 ps in the layout tool's
-       view: 33 on the mended revision B
-     - the nearest free buffer
+     - a non-inverting gate with its inputs joined in front of each register whose hold at FF is
+       under 18 ps in the layout tool's view, a buffer in front of a scan input: 33 on the
+       mended revision B (10 BUFx2, 2 BUFx4, 5 AND2, 2 AND3, 3 OR2, 2 OR3, 5 AO21, 4 AO22)
+     - the nearest free one
 
 The gates sit where the timing report shows the slack. The active ``mute`` carries the lane's
 ``clk`` reset, whose buffer tree reaches it about 0.7 ns after the clock at SS, so it cannot gate
@@ -1085,7 +1086,7 @@ Spare cells are revision B's, and the change has used them up where the nearest 
      - top
    * - taken
      - 31: 2 ``ring_clk`` flops, 2 ``clk`` flops, 27 gates
-     - 72: 62 gates by B1 (33 of them hold buffers on ``ring_clk`` inputs), 10 by the mend (a
+     - 72: 62 gates by B1 (33 of them hold pads on ``ring_clk`` inputs), 10 by the mend (a
        ``clk`` flop, 2 ``ring_clk`` flops, 7 gates)
    * - left, share of the level's cells
      - 511, 2.63%
@@ -1098,8 +1099,9 @@ Spare cells are revision B's, and the change has used them up where the nearest 
      - 26, 53.7 um from the farthest ``ring_clk`` register
    * - kinds now farther than the bound (26 um lane, 30 um top)
      - AO32x1 60.1, INVx1 35.2, AND2x2 34.6, AO21x1 34.3, AND3x1 29.9, INVx2 29.3, AO22x1 29.2 um
-     - BUFx2 279.1, AND3x1 92.4, AO32x1 92.1, BUFx4 68.8, OR2x2 68.0, ``ring_clk`` flops 53.7,
-       AOI21x1 46.6, INVx2 41.8, INVx1 41.4 um
+     - OR2x2 147.1, AO21x1 102.4, AND2x2 101.3, BUFx2 101.0, AND3x1 92.4, AO32x1 92.1, BUFx4
+       68.8, ``ring_clk`` flops 53.7, AOI21x1 46.6, INVx2 41.8, INVx1 41.4, AO22x1 41.4, OR3x1
+       41.3 um
 
 A later change on the lane's ring side therefore needs a new base. ``make b1-masks`` compares
 the GDS of each level and of the chip with revision B's: B1 differs in V1 to M6 in the lane and

@@ -2,7 +2,8 @@
 # Sign-off of the whole design, as `make signoff` runs it: both levels built to GDS, the sign-off
 # command whole on each level and the project's own checks, then the late change (ECO) on the
 # frozen layouts with its own whole runs, then the 1.25 GHz grade (GRADE=fast) built from scratch
-# with its whole runs and own checks, revision B built from scratch with spare cells, revision B1
+# with its whole runs and own checks, revision B built from scratch with spare cells (its top from
+# the released base with the mend of STATUS busy from its spares), revision B1
 # made on revision B's layouts from those spares, revision C built from scratch, and the hand-off
 # views of all six. Each lane's whole run goes beside a top's, two at a time, where memory allows.
 # Every step runs even when an earlier one failed, as far as its inputs exist; the summary lists
@@ -83,6 +84,7 @@ top_run=$!
 step "own checks" $out/logs/own_checks.log make THREADS=$threads own-checks
 step "ECO layout" $out/logs/eco_layout.log make THREADS=$threads eco-top
 step "ECO benches" $out/logs/eco_bench.log make THREADS=$threads eco-bench eco-bench-frozen
+step "STATUS busy bench" $out/logs/busy_bench.log make THREADS=$threads busy-bench
 whole signoff/pss_lane_eco.toml
 wait $top_run
 
@@ -101,7 +103,8 @@ whole signoff/pss_top_fast.toml &
 top_run=$!
 step "own checks, fast" $out/logs/own_checks_fast.log make THREADS=$threads own-checks-fast
 step "pss_lane_revb layout" $out/logs/pss_lane_revb_layout.log make THREADS=$threads revb-lane
-step "pss_top_revb layout" $out/logs/pss_top_revb_layout.log make THREADS=$threads revb-top
+step "pss_top_revb layout" $out/logs/pss_top_revb_layout.log \
+  make THREADS=$threads revb-top revb-busy-report revb-busy-masks revb-busy-picture
 whole signoff/pss_lane_revb.toml
 wait $top_run
 
