@@ -579,12 +579,15 @@ chip with revision B's, layer by layer, and fails on any other layer:
 M1, V0 and every base layer are unchanged, so the masks that B1 needs are V1 to M7.
 
 The change took 31 spares in each lane (two ``ring_clk`` flops, two ``clk`` flops and 27 gates)
-and 29 gates in the spine. What is left is the next change's budget, reported by
-``make check-spares-b1``: 511 spares in the lane (2.63% of its cells) and 1,052 in the spine
-(4.64%), with 38 and 78 ``clk`` flops. The lane's two ``ring_clk`` spare flops are used, so a
-later change on the lane's ring side, in its register block, needs a new base; the spine still
-has its 28 ``ring_clk`` spare flops. Each flop taken into function is on a scan chain of its own
-clock.
+and, on revision B's top with the mend of STATUS busy (section STATUS busy), 62 gates in the
+spine: 29 for its function and 33 that pad the hold of the inputs on ``ring_clk``, which timed
+flat needed (r25). What is left is the next change's budget, reported by
+``make check-spares-b1``: 511 spares in the lane (2.63% of its cells) and 1,009 in the spine
+(4.45%, after the mend's 10 and B1's 62), with 38 and 77 ``clk`` flops. The lane's two
+``ring_clk`` spare flops are used, so a later change on the lane's ring side, in its register
+block, needs a new base; the spine has 26 ``ring_clk`` spare flops left. Each flop taken into
+function is on a scan chain of its own clock. Against revision B's released masks, B1's top now
+holds the mend's metal as well as B1's.
 
 ``make handoff`` writes B1's views as the variant ``b1`` (build/handoff/b1), with the same 29
 files as the other variants.

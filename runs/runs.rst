@@ -264,3 +264,15 @@ cell area without taps, in um². A run's record is the .rst file named in the fi
      - lane 2, top 2,702 tracks over adjusted capacity, no edge short
      - 0 router markers, DRC pass
      - 3,308.8 (lane)
+   * - `r25 <r25_status_busy.rst>`_
+     - 6e90c13 to a60f044
+     - all six tops laid out again or changed (revision B metal-only), both levels signed off
+       whole, own checks
+     - SIGNOFF PASS at all twelve configurations; every own check passes; STATUS busy set by the
+       first beat in every design
+     - tops +38.7 (1.0), +42.1 (fast), +28.8 (B), +27.9 (B1), +31.7 (C)
+     - 0
+     - tops +9.5, +9.2, +6.6, +10.0, +9.7
+     - 1.0 2,462, fast 1,476, C 625 tracks over adjusted capacity, no edge short
+     - 0 router markers, DRC pass
+     - 3,561.4 (1.0 spine)
