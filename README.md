@@ -289,7 +289,8 @@ a link to a cache folder; every stage reruns when the content of its inputs chan
     make revb-lane revb-top              # revision B (REVISION=b) to GDS, both levels, the top as its
                                          # released base (revb/base.patch) with the mend of STATUS busy
     make own-checks-revb                 # the own checks and the spare check on revision B
-    make revb-trial                      # a trial metal-only change on copies of revision B
+    make revb-trial                      # a trial metal-only change on copies of revision B (r17;
+                                         # runs as built at commit 646ef8d, see below)
     make revb-busy-report revb-busy-masks revb-busy-picture  # revision B's mend of STATUS busy
     make busy-bench                      # run busyreset on four RTLs and on a mend that only moves busy
     make b1-top                          # revision B1 (REVISION=b1): the change on revision B's layouts
@@ -302,6 +303,11 @@ a link to a cache folder; every stage reruns when the content of its inputs chan
     make c-mutants                       # the hand-made mutants of B1 and C (c/mutants/README.rst)
     make hold-classes                    # hold buffers of a routed level by class (BUILD=...)
     signoff run signoff/pss_lane.toml    # whole sign-off of a level (pss_top after pss_lane)
+
+`make revb-trial` is outside `make signoff` and CI. It was made for revision B before the mend of
+STATUS busy and runs as built at commit 646ef8d; it does not read the list of spares that the mend
+took from revision B's top, so on today's top it may take one of them, and it has not been run
+there.
 
 `make signoff` builds both levels to GDS, runs the sign-off command whole on each (DRC and
 mutants included) and the own checks, then builds the ECO lane and assembly, runs the ECO's
