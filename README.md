@@ -359,7 +359,9 @@ dropped. At ea89a94, before the levels ran side by side, CI took 1,390 s. At rel
 17a0688 CI passed in a fresh clone with an empty HOME in 1,026 s (17 minutes). With revision C's
 lane through placement, its early sign-off and spare check and C's new bench runs, CI passed at
 commit 48d6b70 in a fresh clone with an empty HOME in 1,132 s (19 minutes), and at 876a012, with
-the extended `cfgpair`, in 1,148 s.
+the extended `cfgpair`, in 1,148 s. With the floorplan check's bad input and `make busy-bench`,
+CI passed at commit 410f213 (run r25's record) in a fresh clone with an empty HOME in 885 s
+(15 minutes).
 
 ## Release 1.0
 
